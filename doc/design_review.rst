@@ -1,0 +1,85 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reading, in two rounds, before the RTL was written. Each finding below shows the case that broke the plan, the change made, and the test or run that covers it. No finding eases a requirement. Bench runs are named by their plusargs in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1. After reset the table, the vector and block 0's words arrive with no lane advancing, and advance gated the macros and lane clocks that it waited for, so it never rose.
+     - serious
+     - Every macro enable comes from its own request. The lane gate also opens on refill, table write and later valid bits, and every stage has a valid bit.
+     - ``test=workload`` (reset, first block, idle drain)
+   * - R2. Chunk lengths 12, 12 and six of 10 put lanes 0 and 1 twice in the last beat, two writes to one single-port ring in a cycle.
+     - serious
+     - One ring write a cycle, refill first, and every word passes the tail buffer.
+     - ``test=skew``
+   * - R3. Records alternating 133 and 107 beats average 15 bits a weight but take 1,044 cycles a row.
+     - serious
+     - The throughput rule holds per block record, at max(128, B + 64) cycles.
+     - ``test=mixed``, ``test=workload``
+   * - R4. A table record right after a tensor's last row rewrote the tables while the high half of the last block still decoded.
+     - serious
+     - The table waits for the last code's table read, a table inside a row is a record error, and the gap at a tensor change is stated.
+     - ``test=tensors``, ``test=malformed``
+   * - R5. With six lanes an advance spans the low half and the staging macro, and a block boundary.
+     - serious
+     - Raw bytes in column order, a realignment register, and per-block lane cycles of 128, 147 and 171.
+     - synthesis at 6, 7 and 8 lanes (``runs/lanes.txt``)
+   * - R6. A tensor with one exponent value has one 1-bit code (Kraft sum 1/2) and was rejected.
+     - serious
+     - An incomplete code is legal, a Kraft sum over 1 is rejected, and an unmatched window is a decode error.
+     - ``test=tensors``, ``test=malformed``
+   * - R7. A load starting one cycle after a row's last advance mixed 9 new words with 1,015 old ones.
+     - serious
+     - A load is taken only into an empty store and completes before a row starts.
+     - ``test=actload``
+   * - R8. A prefix sum over the lanes with words left gave slots 4 to 6 in a four-slot beat.
+     - minor
+     - A word's slot is its running word offset modulo 4.
+     - ``test=skew``
+   * - R9. Four banks and eight rings with their channels need more than the 256 um width in one band.
+     - serious
+     - A floorplan drawn to scale with a width budget per band.
+     - floorplan check, first placement
+   * - R10. With A repaired to exactly 5 ps of hold and 160 ps of slew, B needs about 2,400 changed instances, its whole budget.
+     - serious
+     - A's flow repairs with guard bands (hold 10 ps, slew about 100 ps), and A is measured before B's script is written.
+     - stepping B's disturbance report
+   * - R11. A legal 120-beat record with one lane at 40 words and the rest near 26 takes about 72 exponent cycles.
+     - serious
+     - A 16-entry tail buffer that drains in every cycle.
+     - ``test=skew``
+   * - R12. One feed point a bump on a 50 um grid gives about 2.2% drop.
+     - minor
+     - Feed points along the M9 straps under each 16 um pad, and straps sized for 1.5%.
+     - ``ir`` at the slow corner
+   * - R13. 1,268 macro inputs with 50 ps of hold need over 6,000 hold buffers.
+     - serious
+     - Macro clock pins hung on the tree about 60 ps early, and delay cells for the rest.
+     - clock-tree run, fast-corner hold
+   * - S1. A core reset while the stream has stopped mid-row finds the lanes idle with their clock gates closed, so the synchronous reset never reaches the bit buffers and the next row decodes up to 96 stale bits.
+     - serious
+     - The synchronized core reset opens every lane clock gate, and the minimum core reset is 16 cycles.
+     - ``test=resets``
+   * - S2. With a load that waits while a row is in progress, the vector used by the next row depends on whether a row starts at its header or at its first advance.
+     - serious
+     - A row's first header carries ``last_use``. The store is released only after that row, and a load is taken only into an empty store.
+     - ``test=actload``
+   * - S3. One refill collision early in an exponent section sends every later word of that lane to a tail buffer that drains only in the next raw section, so 25 words meet 16 entries and the port stops for good.
+     - serious
+     - Every lane with a free ring port takes its oldest waiting word in every cycle, several lanes at once, in every section.
+     - ``test=skew``, ``test=workload``
+   * - S4. An asynchronously asserted reset reaches thousands of synchronous reset inputs inside their setup window, so ``r_valid`` or ``w_ready`` can stay high for a cycle after the logic behind them was cleared.
+     - serious
+     - Both edges of each reset pass three plain flip-flops, the reset net is timed as an ordinary path, and the latency is part of the minimum length.
+     - ``test=resets``, timing of the reset paths
+   * - S5. Choosing the lane count nearest 50,000 cells could select 7 lanes, whose rows take at least 1,171 cycles.
+     - serious
+     - Eight lanes are kept, since only eight meet the locked 1,040-cycle row time. Six and seven are synthesized for the record.
+     - ``runs/lanes.txt``, ``test=workload``

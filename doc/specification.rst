@@ -1,0 +1,245 @@
+Parnassus-WDE specification
+===========================
+
+Parnassus-WDE decodes a compressed BF16 weight stream and multiplies it against a stored activation vector, one matrix row at a time, at eight weights per cycle. It returns one FP32 result per row. The block is one flat level, ``wde``, in ASAP7 at 1.0 GHz, with 22 SRAM macros. The ports and ring registers are given in the interface document, and the plan review is in the design review document.
+
+Overview
+--------
+
+A tensor is sent as one table record followed by its rows. A row of 8,192 columns is eight block records of 1,024 columns. Each weight is BF16. Its exponent is coded with a per-tensor canonical Huffman code of 1 to 10 bits and at most 64 values, and its sign and mantissa byte is sent raw.
+
+The block has five units.
+
+======================  ===========================================================================
+Unit                    Function
+======================  ===========================================================================
+``wde_ingress``         weight port, record parser, table loader, word distributor, raw-byte path
+``wde_lane`` (8)        ring refill, bit buffer, canonical decode, rank, table read, join
+``wde_mac`` (8)         exact BF16 product and four interleaved FP32 partial sums
+``wde_reduce``          row reduction in a fixed order, result FIFO and result port
+``wde_act_store``       activation port and four activation banks
+``wde_ring``            register ring node on ``ring_clk`` and the crossing into the core
+======================  ===========================================================================
+
+The lane count is the parameter ``LANES``. The format and the RTL are defined for 6, 7 and 8 lanes. The design is built with ``LANES = 8``, because only eight lanes meet the row time of 1,040 cycles (an 8,192-column row needs at least 8,192 / 7 = 1,171 cycles with seven lanes).
+
+Lane ``l`` owns the columns ``c`` of a block with ``c mod LANES = l``. Its ``k``-th column of a row, counted from 0 in column order, is called its column ``k``.
+
+Stream format
+-------------
+
+Every record starts with a header beat. Bits 3:0 of the header give the record type.
+
+=========  ===============  ===============================================
+Type       Name             Length in beats
+=========  ===============  ===============================================
+1          table record     5
+2          block record     1 + ceil(W / 4) + 64, with W words of exponents
+others     (illegal)        flagged as a record error
+=========  ===============  ===============================================
+
+Bit ``i`` of a beat is bit ``i`` of ``w_data``. Byte ``n`` of a beat is bits ``8n+7:8n``, and 32-bit slot ``s`` is bits ``32s+31:32s``.
+
+Table record
+~~~~~~~~~~~~
+
+=================  ===========================================================
+Header bits        Content
+=================  ===========================================================
+3:0                1
+15:4               zero
+16+7i+6 : 16+7i    ``N[i+1]``, the number of codes of length ``i+1`` bits, i = 0 to 9
+127:86             zero
+=================  ===========================================================
+
+Beats 1 to 4 carry the exponents in rank order. Byte ``n`` of beat ``m`` is the exponent of rank ``16(m-1) + n``. Ranks at or above the number of codes are don't-care.
+
+The codes are canonical. With ``C[1] = 0`` and ``C[L] = 2 (C[L-1] + N[L-1])``, the codes of length ``L`` are ``C[L]`` to ``C[L] + N[L] - 1``, and their ranks start at ``B[L] = N[1] + ... + N[L-1]``. Ranks are taken in order of code length and then code value.
+
+A table is accepted when the total ``N[1] + ... + N[10]`` is 1 to 64 and the Kraft sum ``N[1] 2^9 + N[2] 2^8 + ... + N[10]`` is at most 1,024. An incomplete code is legal, so a tensor with one exponent value has the single code ``0`` of one bit. Any other table is rejected (status bit ``table_rejected``), the lanes keep no table, and the port stops as described under errors.
+
+Block record
+~~~~~~~~~~~~
+
+=================  ===========================================================
+Header bits        Content
+=================  ===========================================================
+3:0                2
+4                  ``last_use``: this row is the last one on the current activation vector
+7:5                zero
+8+6l+5 : 8+6l      ``W[l]``, the chunk length of lane ``l`` in 32-bit words, l = 0 to LANES-1
+127:8+6 LANES      zero
+=================  ===========================================================
+
+``last_use`` is read from the first block record of a row and ignored in the others.
+
+**Exponent section.** Lane ``l``'s codes for the block are packed into its chunk, most significant bit first. The first code starts at bit 31 of the chunk's first word and each code follows the last without a gap. The last word is padded with zeros. A well-formed chunk has exactly the words that its codes need, so ``W[l] = ceil(bits / 32)``.
+
+The chunks are interleaved word by word in lane order. Round ``r`` holds word ``r`` of every lane whose chunk has more than ``r`` words, lane 0 first. The words of the section are numbered in that order from 0 to ``W - 1``, with ``W = W[0] + ... + W[LANES-1]``. Word ``j`` is in slot ``j mod 4`` of exponent beat ``floor(j / 4)``. The unused slots of the last beat are zero, and a block whose chunks are all empty has no exponent beat.
+
+**Raw section.** It has 64 beats. The block's 1,024 raw bytes (bit 7 the sign, bits 6:0 the mantissa) are split into the low half, columns 0 to 511, and the high half, columns 512 to 1,023. Byte ``n`` of beat ``k`` carries column ``8k + n`` for ``n`` below 8 and column ``512 + 8k + (n - 8)`` for ``n`` of 8 and above.
+
+The decoded weight of column ``c`` is ``{raw[7], exponent[7:0], raw[6:0]}``.
+
+Example
+~~~~~~~
+
+A table with ``N[1] = 1``, ``N[2] = 1`` and ``N[3] = 2`` gives the codes ``0``, ``10``, ``110`` and ``111`` for ranks 0 to 3. Its Kraft sum is 512 + 256 + 2 x 128 = 1,024. The exponent sequence of ranks 0, 2, 1, 3, 0 is coded as ``0 110 10 111 0`` and packed into bits 31:21 of the first chunk word as ``0110 1011 10``.
+
+Decode
+------
+
+Each lane holds a copy of the canonical decode registers: for each length ``L`` the limit ``LIM[L] = (C[L] + N[L]) 2^(10-L)``, and the offset ``OFF[L] = (B[L] - C[L]) mod 64``. Let ``X`` be the ten bits at the lane's bit position, most significant first. The code length is the least ``L`` with ``X < LIM[L]``, and the rank is ``(X >> (10 - L)) + OFF[L]`` modulo 64. The exponent is the lane table's entry at that rank.
+
+If no ``L`` matches, the window is not a code. The lane sets ``decode_error``, takes the length as 10, and forces the exponent to 0.
+
+The lane decodes its chunk's codes in order, one for each of its columns of the block. After its last column of the block, it moves to the first bit of its next chunk, and whatever remained of the old chunk (padding, or words past the end of a long chunk) is dropped. If a code would end past the end of its chunk, the lane sets ``chunk_overrun``, and that code and the rest of the lane's columns of the block take the exponent 0. Bits of the next chunk are never used for the current block.
+
+Arithmetic
+----------
+
+BF16 and FP32 values follow IEEE 754 binary formats, with these rules.
+
+- An input whose exponent field is 0 is a zero of its sign (subnormal inputs are flushed).
+- A result whose exponent, after rounding to 24 bits with an unbounded exponent range, lies below the normal range becomes a zero of the result's sign.
+- Every NaN result is the canonical NaN ``0x7FC00000``. A NaN input, ``inf x 0`` and ``inf + (-inf)`` give NaN.
+- An overflow gives an infinity of the result's sign.
+- Sums are rounded to nearest, ties to even. ``x + (-x)`` is ``+0``, ``(+0) + (-0)`` is ``+0``, and ``(-0) + (-0)`` is ``-0``.
+
+**Product.** The BF16 product of the activation and the weight is formed exactly: the two 8-bit significands give a 16-bit product, which FP32 holds without rounding. The sign is the exclusive OR of the signs.
+
+**Partial sums.** Lane ``l`` keeps four partial sums ``P[l][s]``. Column ``k`` of the lane adds its product into ``P[l][k mod 4]``, in order of ``k``. Each partial sum starts at ``+0`` for every row, and the update is ``P = P + product``.
+
+**Row reduction.** The lane sums are ``S[l] = (P[l][0] + P[l][1]) + (P[l][2] + P[l][3])``. The row result is ``((S[0] + S[1]) + (S[2] + S[3])) + ((S[4] + S[5]) + (S[6] + S[7]))``, where a lane that does not exist (``LANES`` below 8) gives ``S[l] = +0``.
+
+Pipeline
+--------
+
+All lanes advance in lockstep, because one activation word serves every lane. An *advance* moves every lane to its next column. For ``LANES = 8``, advance ``a`` of a row (0 to 1,023) covers row columns ``8a`` to ``8a + 7``, uses activation word ``a``, and takes its raw bytes from the low half of raw beat ``a mod 128`` while ``a mod 128`` is below 64, and from the staged high half otherwise. For fewer lanes a block takes ``ceil(1024 / LANES)`` advances (147 for 7, 171 for 6), the last of them partial, and a realignment register in ingress and a second activation read give each advance its bytes and activations.
+
+The advance for the next cycle is computed from registered state only, and it is registered once for each lane. The next cycle advances when all of these hold:
+
+- every lane holds at least 20 bits of its chunk, or the rest of its chunk, or has finished its columns of the block;
+- for a low-half advance, the skid buffer holds the matching raw beat;
+- the activation vector is loaded;
+- the row, if this is its first advance, has a free result slot (the reducer and the result FIFO hold four rows);
+- the lane tables are valid and not being written.
+
+Advance moves the decode stage, the activation read and the staging read. It does not wait on its own effects. Each macro's chip enable comes from its own request: an ingress write, a refill read, an advancing read, or a table write. Each lane's clock gate is enabled by advance, a refill, a table write, the core reset, or a valid bit in any later stage, so a row drains to the result port when the stream stops.
+
+Lane stages, counted from the advance in cycle ``A``:
+
+=========  ==================================================================================
+Cycle      Work
+=========  ==================================================================================
+A          window select, compare with the ten limits, one-hot length, next bit position
+A+1        rank, table read address registered
+A+2        table read data, joined with the raw byte into the BF16 weight
+A+3        BF16 product, formed exactly
+A+4..A+7   FP32 addition into the partial sum of the column's slot, four stages
+=========  ==================================================================================
+
+The next bit position is selected from ten precomputed sums, so no adder follows the compare. The ten limits and offsets are in registers beside the decoder.
+
+**Exponent rings.** Each lane has a ring of 256 words in its 256x32 macro. Ingress writes the lane's words in order, and the lane reads them in order into a bit buffer of three words. A refill read is issued when the buffer and the reads in flight leave room for another word. The ring's single port serves one access a cycle, and a refill read has priority over an ingress write.
+
+**Tail buffer.** Every exponent word enters a 16-entry buffer in ingress, tagged with its lane. In every cycle, each lane whose ring port is free takes its oldest waiting word, so several lanes are served in one cycle. Words of one lane are written in arrival order. A beat is taken only when the buffer has room for its four words. The buffer holds the skewed tail of a record (up to 14 words of one lane arriving four to a beat) and drains during the following raw section. With ``k`` lanes coding every exponent in 10 bits, all other lanes shorter, the longest chunk exceeds the others by at most 40 - 26 = 14 words at 15 bits a weight, and the ring port is free in at least two cycles of three, so 16 entries suffice.
+
+**Staging.** The high half of raw beat ``k`` of block ``b`` is written to staging macro ``b mod 2`` at address ``k`` when the beat is taken. It is read at advance ``64 + k`` of the block.
+
+**Table load.** A table record is held in ingress until the previous row's last code has passed its table read. Its ranks are then written to all lane tables at once, one rank a cycle, and the decode registers are loaded. A table record inside a row (after a block record that is not the row's last) is a record error.
+
+**Activation store.** Word ``j`` of the vector (columns ``8j`` to ``8j+7``) is in bank ``j mod 4`` at address ``floor(j / 4)``. A load writes ``ACT_BEATS`` beats, words 0 to ``ACT_BEATS - 1``, one a cycle. The store is empty after reset. A load is taken only while the store is empty, and once its first beat is taken the whole vector is loaded before a row starts. The store is emptied when the last advance of a row whose first header has ``last_use`` set has read its word. So every row uses exactly one vector, and which vector a row uses follows from the stream alone.
+
+**Result.** After a row's last product has been added, its 32 partial sums move to the reducer, which adds them in the fixed order above with one pipelined adder while the lanes start the next row. The result enters a four-entry FIFO in front of the result port.
+
+Rates
+-----
+
+================================  ============================================
+Item                              Per block of 1,024 columns, LANES = 8
+================================  ============================================
+Lane cycles                       128
+Stream beats at 15 bits a weight  120 (1 header, 55 exponent, 64 raw)
+Ring accesses, busiest lane       40 writes and 40 reads at most
+Staging accesses                  64 writes and 64 reads, to alternate macros
+Activation reads                  128
+Table reads per lane              128
+================================  ============================================
+
+The lanes decode the low half of block ``b`` during its raw section, and its high half during the header and exponent section of block ``b+1``. A block therefore takes the larger of 128 cycles and its header and exponent beats plus 64. The throughput rule holds per block record: a record of ``B`` header and exponent beats takes ``max(128, B + 64)`` cycles when the stream and the activation store do not stall it, and a row of records of at most 64 such beats takes 1,024 cycles plus a fill of at most 16. Every record at 15 bits a weight or less has at most 56 header and exponent beats. A record of 120 beats averages 15 bits a weight.
+
+At a tensor change the table record waits for the last row's codes to pass their table reads (at most 8 cycles after the row's last advance) and then takes 64 cycles to write the tables, so the next tensor's first advance comes at most 80 cycles after the last advance of the previous tensor.
+
+Errors
+------
+
+===================  ============================================================  ===========================
+Flag                 Cause                                                         Effect
+===================  ============================================================  ===========================
+``table_rejected``   table record with 0 or over 64 codes, or Kraft sum over 1     port stops, tables invalid
+``record_error``     unknown type, block with no valid table, table inside a row   port stops
+``decode_error``     window that matches no code                                   exponent 0, length 10
+``chunk_overrun``    code that ends past its chunk                                 exponent 0 to block end
+===================  ============================================================  ===========================
+
+When ``table_rejected`` or ``record_error`` is set, ``w_ready`` stays low until both are cleared over the ring. The beat after the offending record's header is then taken as the start of a new record, so the source must resend from a record boundary. A flag that the core sets in the same cycle as a ring write clears it stays set.
+
+Clocks and resets
+-----------------
+
+=============  ==========  ===================================================================
+Clock          Period      Use
+=============  ==========  ===================================================================
+``core_clk``   1.0 ns      every unit but the ring node; 10 ns in scan shift
+``ring_clk``   10 ns       ring node and its registers, asynchronous to ``core_clk``
+=============  ==========  ===================================================================
+
+Each reset input is synchronized in its own domain by three plain flip-flops, on both edges, and the synchronized reset is synchronous in every flip-flop of the domain. Reset assertion therefore reaches the logic three cycles after the pin and is timed as an ordinary path. In scan mode (``scan_mode`` high) the pin drives the reset directly.
+
+**Core reset alone.** ``core_rst_n`` low for at least 16 ``core_clk`` cycles (the synchronizer, the lane clock gates, which the reset opens, and one more cycle). It empties every pipeline, buffer, ring pointer, FIFO and table, marks the activation store empty and the tables invalid, and drops the partial row. ``w_ready``, ``a_ready`` and ``r_valid`` are low from three cycles after the pin falls until two cycles after the synchronized reset ends. The core's copy of the control register returns to its reset value and is refreshed from the ring node within 200 ns of the reset's end. The ring node and its registers are not affected, and a ring access during a core reset completes, with counters read as 0 once the core reset has reached them.
+
+**Ring reset alone.** ``ring_rst_n`` low for at least 4 ``ring_clk`` cycles. It drops any partial frame, returns every ring register to its reset value, and restarts the crossing. ``ring_out_valid`` is low during the reset and in the cycle after it. The core's copy of the control register takes the reset value within 200 ns, so the core then stops taking beats (``enable`` is 0). The core pipeline and its data are not affected.
+
+**Both together.** Each must meet its own length. The order of release is free.
+
+Crossings
+---------
+
+The core and the ring node exchange two mailboxes, each a data register held stable while a toggle crosses through a two-flip-flop synchronizer:
+
+- ring to core: the control register and a clear mask for the error flags; the ring node resends the control register continuously, and a clear mask once;
+- core to ring: the status flags and counters, resent continuously.
+
+A mailbox round trip takes at most 4 ``ring_clk`` and 4 ``core_clk`` cycles, so a register read over the ring returns a status at most 100 ns old, and a control write reaches the core within 100 ns of the frame's last byte.
+
+Scan
+----
+
+Full scan uses the ASAP7 scan flip-flop. Sixteen chains of balanced length run on ``scan_in`` to ``scan_out``. The ``ring_clk`` flip-flops form chains of their own, and the reset synchronizers are not scanned. ``scan_en`` drives the test enable of every lane clock gate. Scan outputs are low outside shift. In the ``shift`` mode both clocks run at 100 MHz.
+
+Floorplan
+---------
+
+The core is a rectangle of about 2:1 with the weight port on the north edge, the activation port on the west edge, the result port on the east edge, and the ring, scan, clocks and resets on the south edge. The first floorplan is drawn on a core of 256 x 128 um, origin at the south-west corner.
+
+===============  ==========  =========  =============================================================
+Region           x (um)      y (um)     Contents
+===============  ==========  =========  =============================================================
+Activation       0 to 95     0 to 84    banks 0 to 3 in two facing pairs, channels holding bank logic
+North-west       0 to 95     86 to 128  staging macros in a facing pair, ingress logic from x = 47
+Ring band        95 to 218   86 to 128  rings in four facing pairs, lanes 2p and 2p+1 in pair p's channel
+Lane strips      95 to 218   0 to 84    one 15.4 um strip a lane under its ring, table at the strip's top
+East column      218 to 256  0 to 128   reducer, result FIFO, result pins
+===============  ==========  =========  =============================================================
+
+Every macro pin is on M4 on one vertical edge, so macros stand in ``R0`` or ``MY`` with that edge towards their logic, with a 14 um channel on the pin edge (narrower rows get no taps). Signals route on M1 to M7, and M8 and M9 carry only power. The activation word and the raw bytes are registered once on their way to the far lanes.
+
+Sizes and margins
+-----------------
+
+About 10,000 flip-flops become scan flip-flops of 0.36 um2 and the other 40,000 cells average about 0.1 um2, so standard cells take about 8,000 um2. The macros take 10,325 um2. At the starting utilization of 56% the core is about 33,000 um2, near 256 x 128 um.
+
+At the slow corner a 1,000 ps cycle leaves about 800 ps of logic after 30 ps of uncertainty, the 5% derate, skew and the flip-flop's own delay. A macro read uses about 270 ps of it. The exponent loop is budgeted at 250 ps for the window select, 150 ps for the compare, 100 ps for the one-hot pick and 100 ps for the bit-buffer shift.
+
+Every macro input has 50 ps of hold, 55 ps with the 10% derate for a typical-only view. The macro clock pins are therefore hung on the tree about 60 ps ahead of the launching registers, and the rest is fixed with delay cells.

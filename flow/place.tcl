@@ -1,0 +1,88 @@
+set flow_dir [file dirname [info script]]
+set build_dir $::env(BUILD_DIR)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set flow_corners slow
+source $flow_dir/setup.tcl
+source $flow_dir/scan.tcl
+
+read_db $build_dir/floorplan.odb
+read_constraints $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use_cells
+
+set port_buffer [lindex $small_buffer 0]
+
+proc buffer_port {port} {
+  global port_buffer
+  set block [ord::get_db_block]
+  set box [[$block findBTerm $port] getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set stem [regsub -all {\[(\d+)\]} $port {_\1}]
+  insert_buffer -buffer_cell $port_buffer -net $port -location [list $x $y] -buffer_name ${stem}_buffer -net_name ${stem}_buffered
+}
+
+# port buffers
+# buffer_ports leaves out the ports under case analysis, so those get theirs one at a time.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+foreach port {scan_en scan_mode} { buffer_port $port }
+repair_tie_fanout -separation 0 [get_lib_pins */[lindex $tie_low 0]/[lindex $tie_low 1]]
+repair_tie_fanout -separation 0 [get_lib_pins */[lindex $tie_high 0]/[lindex $tie_high 1]]
+
+# global placement
+set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]
+global_placement -timing_driven -density $density
+write_db $build_dir/global.odb
+
+# scan chains by location
+stitch_scan_chains $build_dir/synchronizers.txt
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  buffer_port scan_in\[$chain\]
+  buffer_port scan_out\[$chain\]
+}
+check_constraints
+
+# electrical repair
+# The resizer passes over nets held by case analysis, so the scan enable and test mode trees are repaired with
+# it lifted.
+set test_ports [get_ports {scan_en scan_mode}]
+unset_case_analysis $test_ports
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 $test_ports
+write_db $build_dir/resized.odb
+
+# legalization
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# reports at the slow corner
+set summary [open $report_dir/place_summary.txt w]
+puts $summary "setup wns [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+puts $summary "setup tns [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
+set counts [dict create LVT 0 RVT 0 SLVT 0]
+set area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  regexp {_ASAP7_75t_(\w+)$} [$master getName] -> tag
+  dict incr counts [dict get {L LVT R RVT SL SLVT} $tag]
+  set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set cells [tcl::mathop::+ {*}[dict values $counts]]
+puts $summary "standard cells $cells, area [format %.0f $area] um2"
+dict for {flavour count} $counts {
+  puts $summary "$flavour $count ([format %.1f [expr {100.0 * $count / $cells}]]%)"
+}
+close $summary
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $report_dir/place_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.txt
+
+write_db $build_dir/place.odb

@@ -1,0 +1,1053 @@
+"""Writes the testbench cases under tests/cases/NAME/.
+
+Each case has stream.hex (128-bit weight beats), act.hex (128-bit activation words of every load in turn),
+expect.hex (FP32 row results in row order) and script.hex (64-bit commands: op in bits 63:56, a in 55:32,
+b in 31:0). The seeds are fixed, so the files only change with this script or the model.
+"""
+
+import argparse
+import math
+import os
+import random
+import shutil
+import struct
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import wde_model as model
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+OPS = {
+    "END": 0x00, "SEND": 0x01, "WAIT_SENT": 0x02, "JUMP": 0x03, "WAIT_RESULTS": 0x04, "SKIP_RESULTS": 0x05,
+    "WAIT_CYCLES": 0x06, "RING_WRITE": 0x07, "RING_READ": 0x08, "EXPECT": 0x09, "MASK": 0x0A, "LOAD": 0x0B,
+    "WAIT_LOADS": 0x0C, "R_MODE": 0x0D, "W_GAP": 0x0E, "A_GAP": 0x0F, "W_QUIET": 0x10, "A_QUIET": 0x11,
+    "CORE_RESET": 0x12, "CORE_RELEASE": 0x13, "RING_RESET": 0x14, "RING_RELEASE": 0x15, "INTERVAL": 0x16,
+    "ROW_CYCLES": 0x17, "BLOCK_BITS": 0x18, "LOAD_AFTER": 0x19, "LIMIT": 0x1A, "RING_POST_WRITE": 0x1B,
+    "RING_POST_READ": 0x1C, "RING_WAIT": 0x1D, "RING_CYCLES": 0x1E, "RING_FRAME": 0x1F, "RING_PAIR": 0x20,
+    "EXPECT_DONE": 0x21, "CHECK_ROWS": 0x22, "ROWS_AT_RESET": 0x23, "WAIT_SENT_WITHIN": 0x24,
+    "WAIT_LOAD_START": 0x25, "WAIT_LOAD": 0x26, "CTRL_AFTER_RESET": 0x27, "W_MAX": 0x28, "CASE": 0x7F,
+}
+
+REG_ID = 0
+REG_CTRL = 1
+REG_STATUS = 2
+REG_ROWS = 3
+REG_BLOCKS = 4
+
+CTRL_RESET = 0x04000800
+ID_VALUE = 0x57444508
+STATUS_MASK = 0x0000070F
+CTRL_MASK = 0x07FF0F01
+
+TABLES_VALID = 0x100
+VECTOR_LOADED = 0x200
+ROW_ACTIVE = 0x400
+
+LIMIT_ROW_CYCLES = 1040
+FILL = 16
+TENSOR_GAP = 80
+
+
+def ctrl_value(row_blocks, act_beats, enable=1):
+    return enable | ((row_blocks & 0xF) << 8) | ((act_beats & 0x7FF) << 16)
+
+
+def float_bits(value):
+    return struct.unpack("<I", struct.pack("<f", value))[0]
+
+
+# data
+
+def gaussian_exponents(sigma, values):
+    """Probability of each exponent field for Gaussian weights of deviation sigma."""
+    def below(magnitude):
+        return math.erf(magnitude / (sigma * math.sqrt(2)))
+
+    return {value: below(2.0 ** (value - 126)) - below(2.0 ** (value - 127)) for value in values}
+
+
+LLM_VALUES = list(range(0x44, 0x84))
+LLM_PROBABILITY = gaussian_exponents(0.02, LLM_VALUES)
+
+
+def llm_histogram():
+    return {value: max(1, round(probability * (1 << 20))) for value, probability in LLM_PROBABILITY.items()}
+
+
+def draw(rng, probabilities):
+    values = list(probabilities)
+    return rng.choices(values, weights=[probabilities[value] for value in values])[0]
+
+
+def fill_lane(rng, book, probabilities, words, columns=128):
+    """Exponents for one lane whose codes need exactly words 32-bit words."""
+    exponents = [draw(rng, probabilities) for _ in range(columns)]
+    lengths = sorted({length for _, length in book.values()})
+    by_length = {length: sorted(value for value, (_, size) in book.items() if size == length) for length in lengths}
+    low = 32 * (words - 1)
+    high = 32 * words
+    if not columns * lengths[0] <= high or not columns * lengths[-1] > low:
+        raise ValueError(f"{words} words cannot be reached")
+    total = sum(book[value][1] for value in exponents)
+    while not low < total <= high:
+        index = rng.randrange(columns)
+        size = book[exponents[index]][1]
+        choices = [length for length in lengths if (length < size if total > high else length > size)]
+        if not choices:
+            continue
+        step = rng.choice(choices)
+        exponents[index] = rng.choice(by_length[step])
+        total += step - size
+    return exponents
+
+
+def random_raw(rng):
+    return [rng.getrandbits(8) for _ in range(model.BLOCK_COLUMNS)]
+
+
+def block_from_lanes(lane_exponents, raw):
+    """The 1,024 weights of a block from each lane's exponents in column order."""
+    exponents = [0] * model.BLOCK_COLUMNS
+    for lane, values in enumerate(lane_exponents):
+        for column, value in zip(model.lane_columns(lane, 8), values):
+            exponents[column] = value
+    return [model.join_weight(raw[column], exponents[column]) for column in range(model.BLOCK_COLUMNS)]
+
+
+def block_for_words(rng, table, probabilities, words):
+    book = table.codebook()
+    lanes = [fill_lane(rng, book, probabilities, count) for count in words]
+    return block_from_lanes(lanes, random_raw(rng))
+
+
+def block_random(rng, probabilities):
+    exponents = [draw(rng, probabilities) for _ in range(model.BLOCK_COLUMNS)]
+    raw = random_raw(rng)
+    return [model.join_weight(raw[column], exponents[column]) for column in range(model.BLOCK_COLUMNS)]
+
+
+def gaussian_bf16(rng):
+    return float_bits(rng.gauss(0.0, 1.0)) >> 16
+
+
+def gaussian_vector(rng, words):
+    return [gaussian_bf16(rng) for _ in range(8 * words)]
+
+
+def workload_words(rng):
+    """Chunk lengths of a record of 116 to 120 beats, so 14.5 to 15 bits a weight."""
+    while True:
+        words = [rng.choice((25, 26, 27)) for _ in range(8)]
+        if 201 <= sum(words) <= 220:
+            return words
+
+
+# case builder
+
+class Case:
+
+    def __init__(self, name, seed, watchdog_us):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.stream = []
+        self.act = []
+        self.script = []
+        self.rows = []
+        self.vectors = []
+        self.epoch = 0
+        self.loads = 0
+        self.decoder = model.Decoder()
+        self.row_blocks = 8
+        self.op("CASE", watchdog_us, 0)
+
+    def op(self, name, a=0, b=0):
+        if not 0 <= a < 1 << 24 or not 0 <= b < 1 << 32:
+            raise ValueError(f"{name} argument out of range")
+        self.script.append((OPS[name] << 56) | (a << 32) | b)
+
+    @property
+    def position(self):
+        return len(self.stream)
+
+    def add(self, beats, flags=0):
+        """Append whole records; flags are those that these records must raise."""
+        self.decoder.flags = 0
+        for event in self.decoder.feed(beats):
+            if event[0] == "row":
+                self.rows.append((event[1], event[2], self.epoch))
+        self.decoder.events = []
+        if self.decoder.flags != flags:
+            raise AssertionError(f"{self.name}: flags {self.decoder.flags:#x}, expected {flags:#x}")
+        start = self.position
+        self.stream.extend(beats)
+        return start, self.position
+
+    def send(self, end=None):
+        self.op("SEND", 0, self.position if end is None else end)
+
+    def ctrl(self, row_blocks, act_beats, enable=1):
+        self.row_blocks = row_blocks
+        self.decoder.set_row_blocks(row_blocks)
+        self.op("RING_WRITE", REG_CTRL, ctrl_value(row_blocks, act_beats, enable))
+
+    def expect_register(self, address, value, mask=0xFFFFFFFF):
+        self.op("RING_READ", address)
+        self.op("MASK", 0, mask)
+        self.op("EXPECT", 0, value)
+
+    def expect_status(self, value, mask=STATUS_MASK):
+        self.op("WAIT_CYCLES", 0, 150)
+        self.expect_register(REG_STATUS, value, mask)
+
+    def clear_flags(self, flags, state):
+        self.op("RING_WRITE", REG_STATUS, flags)
+        self.expect_status(state)
+
+    def load(self, values):
+        """Offer a load of a vector; rows take vectors in load order."""
+        words = model.activation_words(values)
+        self.op("LOAD", len(words), len(self.act))
+        self.act.extend(words)
+        self.vectors.append((values, self.epoch))
+        self.loads += 1
+        return self.loads - 1
+
+    def core_reset(self):
+        self.epoch += 1
+        self.decoder = model.Decoder()
+        self.decoder.set_row_blocks(self.row_blocks)
+
+    def row_index(self):
+        return len(self.rows)
+
+    def results(self):
+        expected = []
+        for epoch in range(self.epoch + 1):
+            vectors = [values for values, when in self.vectors if when == epoch]
+            current = 0
+            for weights, last_use, when in self.rows:
+                if when != epoch:
+                    continue
+                if current < len(vectors):
+                    expected.append(model.row_result(weights, vectors[current]))
+                else:
+                    # a row that no load can serve; it is dropped by a reset before it can start
+                    expected.append(0xFFFFFFFF)
+                if last_use:
+                    current += 1
+        return expected
+
+    def write(self, folder):
+        self.op("END", 0, len(self.rows))
+        path = os.path.join(folder, self.name)
+        os.makedirs(path, exist_ok=True)
+        files = {
+            "stream.hex": (self.stream, 32),
+            "act.hex": (self.act, 32),
+            "expect.hex": (self.results(), 8),
+            "script.hex": (self.script, 16),
+        }
+        for file_name, (values, digits) in files.items():
+            with open(os.path.join(path, file_name), "w") as handle:
+                for value in values or [0]:
+                    handle.write(f"{value:0{digits}x}\n")
+
+
+def row_records(case, blocks, last_use=False, table=None):
+    """Block records of one row from lists of 1,024 weights."""
+    table = table or case.table
+    beats = []
+    for index, weights in enumerate(blocks):
+        beats.extend(model.encode_block(table, weights, last_use and index == 0))
+    return beats
+
+
+# cases
+
+def workload():
+    case = Case("workload", 101, 40)
+    case.table = model.Table.from_histogram(llm_histogram())
+    # rows drawn wider than the table's histogram, to load the stream at its 15-bit limit
+    mixture = {value: 0.5 * LLM_PROBABILITY[value] + 0.5 / len(LLM_VALUES) for value in LLM_VALUES}
+
+    case.ctrl(8, 1024)
+    case.load(gaussian_vector(case.rng, 1024))
+    case.add(case.table.record())
+    first_block = case.position
+    rows = 5
+    for _ in range(rows):
+        blocks = [block_for_words(case.rng, case.table, mixture, workload_words(case.rng)) for _ in range(8)]
+        case.add(row_records(case, blocks))
+    case.send()
+    case.op("WAIT_RESULTS", 0, rows)
+    case.op("WAIT_CYCLES", 0, 300)
+    case.op("CHECK_ROWS")
+    case.expect_register(REG_BLOCKS, 8 * rows)
+    case.expect_status(TABLES_VALID | VECTOR_LOADED)
+    case.op("LIMIT", 0, LIMIT_ROW_CYCLES)
+    case.op("ROW_CYCLES", 0, rows - 1)
+    case.op("BLOCK_BITS", first_block, case.position)
+    return case
+
+
+def skewed_words(long_lanes):
+    """Chunk lengths of a 120-beat record with the given lanes at 40 words."""
+    rest = 220 - 40 * len(long_lanes)
+    others = [lane for lane in range(8) if lane not in long_lanes]
+    words = [0] * 8
+    for index, lane in enumerate(others):
+        words[lane] = rest // len(others) + (1 if index < rest % len(others) else 0)
+    for lane in long_lanes:
+        words[lane] = 40
+    return words
+
+
+def skew_block(rng, table, words):
+    book = table.codebook()
+    longest = max(length for _, length in book.values())
+    assert longest == 10
+    ten = {value: 1.0 for value, (_, length) in book.items() if length == 10}
+    lanes = []
+    for count in words:
+        if count == 40:
+            lanes.append([rng.choice(sorted(ten)) for _ in range(128)])
+        else:
+            lanes.append(fill_lane(rng, book, LLM_PROBABILITY, count))
+    return block_from_lanes(lanes, random_raw(rng))
+
+
+def skew():
+    case = Case("skew", 202, 30)
+    case.table = model.Table.from_histogram(llm_histogram())
+    case.ctrl(8, 1024)
+    case.load(gaussian_vector(case.rng, 1024))
+    case.add(case.table.record())
+
+    unequal = [
+        [12, 12, 10, 10, 10, 10, 10, 10],
+        [10, 10, 10, 10, 10, 10, 12, 12],
+        [12, 10, 12, 10, 12, 10, 12, 10],
+        [9, 9, 9, 9, 9, 9, 9, 14],
+        [14, 9, 9, 9, 9, 9, 9, 9],
+        [13, 13, 13, 9, 9, 9, 9, 9],
+        [11, 12, 13, 14, 10, 9, 12, 11],
+        [9, 10, 11, 12, 13, 14, 15, 16],
+    ]
+    rows = [
+        [skew_block(case.rng, case.table, skewed_words([block])) for block in range(8)],
+        [block_for_words(case.rng, case.table, LLM_PROBABILITY, words) for words in unequal],
+        [skew_block(case.rng, case.table, skewed_words([7 - block])) for block in range(8)],
+        [skew_block(case.rng, case.table, skewed_words([block, (block + 3) % 8])) for block in range(8)],
+    ]
+    for blocks in rows:
+        records = row_records(case, blocks)
+        case.add(records)
+    case.send()
+    case.op("WAIT_RESULTS", 0, len(rows))
+    for row in range(1, len(rows)):
+        case.op("INTERVAL", row, 8 * 128 + FILL)
+    case.op("WAIT_CYCLES", 0, 200)
+    case.expect_register(REG_BLOCKS, 8 * len(rows))
+    return case
+
+
+def long_chunk_block(rng, table, words):
+    """A block whose chunks carry extra words past their codes."""
+    book = table.codebook()
+    weights = block_random(rng, LLM_PROBABILITY)
+    exponents = [(weight >> 7) & 0xFF for weight in weights]
+    raw = [((weight >> 8) & 0x80) | (weight & 0x7F) for weight in weights]
+    chunks = []
+    for lane in range(8):
+        bits = model.lane_bits(book, [exponents[column] for column in model.lane_columns(lane, 8)])
+        chunk = model.pack_words(bits)
+        assert len(chunk) <= words
+        chunk += [rng.getrandbits(32) for _ in range(words - len(chunk))]
+        chunks.append(chunk)
+    return weights, model.block_record(chunks, raw)
+
+
+def mixed():
+    case = Case("mixed", 303, 30)
+    case.table = model.Table.from_histogram(llm_histogram())
+    case.ctrl(4, 512)
+    case.load(gaussian_vector(case.rng, 512))
+    case.add(case.table.record())
+    book = case.table.codebook()
+    ten = sorted(value for value, (_, length) in book.items() if length == 10)
+
+    def all_ten():
+        return block_from_lanes([[case.rng.choice(ten) for _ in range(128)] for _ in range(8)], random_raw(case.rng))
+
+    kinds = ["ten", "long", "short", "limit"]
+    for row in range(3):
+        order = kinds[row:] + kinds[:row]
+        beats = []
+        cycles = 0
+        for kind in order:
+            if kind == "ten":
+                record = model.encode_block(case.table, all_ten())
+            elif kind == "long":
+                record = long_chunk_block(case.rng, case.table, 50)[1]
+            elif kind == "short":
+                record = model.encode_block(case.table, block_for_words(case.rng, case.table, LLM_PROBABILITY,
+                                                                         [9, 10, 9, 10, 9, 10, 9, 10]))
+            else:
+                record = model.encode_block(case.table, block_for_words(case.rng, case.table, LLM_PROBABILITY,
+                                                                         skewed_words([2])))
+            beats.extend(record)
+            cycles += max(128, len(record))
+        case.add(beats)
+        case.row_cycles = cycles
+    case.send()
+    case.op("WAIT_RESULTS", 0, 3)
+    for row in (1, 2):
+        case.op("INTERVAL", row, case.row_cycles + FILL)
+    return case
+
+
+def tensors():
+    case = Case("tensors", 404, 30)
+    rng = case.rng
+    case.ctrl(1, 128)
+    case.load(gaussian_vector(rng, 128))
+
+    first = model.Table.from_histogram(llm_histogram())
+    single = model.Table.from_histogram({0x7B: 1})
+    narrow = {value: rng.randint(1, 50) for value in range(0x74, 0x80)}
+    incomplete = model.Table.from_lengths({value: 5 if value < 0x7C else 4 for value in narrow})
+    incomplete.filler = [rng.getrandbits(8) for _ in range(64)]
+    assert incomplete.valid and incomplete.kraft < 1024
+
+    rows_before = []
+    for table, count, last in ((first, 2, False), (single, 2, False), (incomplete, 2, True), (first, 1, True)):
+        case.add(table.record())
+        if table is single:
+            probabilities = {0x7B: 1.0}
+        elif table is incomplete:
+            probabilities = {value: 1.0 for value in narrow}
+        else:
+            probabilities = LLM_PROBABILITY
+        rows_before.append(case.row_index())
+        for index in range(count):
+            weights = block_random(rng, probabilities)
+            case.add(model.encode_block(table, weights, last and index == count - 1))
+        if table is incomplete:
+            case.load(gaussian_vector(rng, 128))
+    case.send()
+    case.op("WAIT_RESULTS", 0, case.row_index())
+    for row in rows_before[1:3]:
+        case.op("INTERVAL", row, 128 + TENSOR_GAP + FILL)
+    case.op("WAIT_CYCLES", 0, 200)
+    case.expect_register(REG_BLOCKS, case.row_index())
+    case.expect_status(TABLES_VALID)
+    return case
+
+
+def port_stop(case, header, flag, state, mask=STATUS_MASK):
+    """A record that stops the port at its header, and the flag read."""
+    case.add([header], flag)
+    case.send()
+    case.op("WAIT_SENT")
+    case.expect_status(state | flag, mask)
+
+
+def release_port(case, flag, quiet=200):
+    case.send()
+    case.op("W_QUIET", 0, quiet)
+    case.op("RING_WRITE", REG_STATUS, flag)
+    case.expect_status(0, flag)
+    case.op("WAIT_SENT")
+
+
+def malformed():
+    case = Case("malformed", 505, 40)
+    rng = case.rng
+    complete = model.Table.from_histogram(llm_histogram())
+    case.table = complete
+    case.ctrl(1, 256)
+
+    def block(last_use=False):
+        return model.encode_block(complete, block_random(rng, LLM_PROBABILITY), last_use)
+
+    # block before any table
+    port_stop(case, block()[0], model.Flags.RECORD_ERROR, 0)
+    case.add(complete.record())
+    release_port(case, model.Flags.RECORD_ERROR)
+
+    case.load(gaussian_vector(rng, 256))
+    case.add(block())
+    case.send()
+    case.op("WAIT_RESULTS", 0, 1)
+    case.expect_status(TABLES_VALID | VECTOR_LOADED)
+    state = VECTOR_LOADED
+
+    # rejected tables, and a block while no table is valid
+    rejected = [
+        [2, 1] + [0] * 8,
+        [0] * 6 + [65, 0, 0, 0],
+        [0] * 10,
+        [1, 1, 1, 1, 1, 1, 1, 1, 1, 3],
+    ]
+    for counts in rejected:
+        port_stop(case, model.table_record(counts, [0] * 64)[0], model.Flags.TABLE_REJECTED, state)
+        case.add(block()[:1], model.Flags.RECORD_ERROR)
+        release_port(case, model.Flags.TABLE_REJECTED)
+        case.expect_status(state | model.Flags.RECORD_ERROR)
+        case.clear_flags(model.Flags.RECORD_ERROR, state)
+
+    case.add(complete.record())
+    case.add(block())
+    case.send()
+    case.op("WAIT_RESULTS", 0, 2)
+    state = TABLES_VALID | VECTOR_LOADED
+
+    # unknown record types
+    for kind in (0x0, 0x3, 0xF):
+        header = kind | (rng.getrandbits(120) << 8)
+        port_stop(case, header, model.Flags.RECORD_ERROR, state)
+        case.add(block())
+        release_port(case, model.Flags.RECORD_ERROR)
+    case.op("WAIT_RESULTS", 0, 5)
+
+    # table record inside a row
+    case.op("WAIT_CYCLES", 0, 200)
+    case.ctrl(2, 256)
+    case.add(block())
+    port_stop(case, complete.record()[0], model.Flags.RECORD_ERROR, state, STATUS_MASK & ~ROW_ACTIVE)
+    case.add(block())
+    release_port(case, model.Flags.RECORD_ERROR)
+    case.op("WAIT_RESULTS", 0, 6)
+
+    # a window that matches no code, under an incomplete table
+    narrow = {value: rng.randint(1, 50) for value in range(0x74, 0x80)}
+    incomplete = model.Table.from_lengths({value: 4 if value < 0x7A else 5 for value in narrow})
+    assert incomplete.kraft < 1024
+    limits, _ = incomplete.limits()
+    case.add(incomplete.record())
+    case.add(model.encode_block(incomplete, block_random(rng, {value: 1.0 for value in narrow})))
+    weights = block_random(rng, {value: 1.0 for value in narrow})
+    book = incomplete.codebook()
+    raw = [((weight >> 8) & 0x80) | (weight & 0x7F) for weight in weights]
+    chunks = []
+    for lane in range(8):
+        columns = model.lane_columns(lane, 8)
+        bits = ""
+        for index, column in enumerate(columns):
+            if lane in (3, 6) and index in (5, 77):
+                # ten bits at or above the last limit
+                bits += format(rng.randint(limits[-1], 1023), "010b")
+            else:
+                bits += model.lane_bits(book, [(weights[column] >> 7) & 0xFF])
+        chunks.append(model.pack_words(bits))
+    case.add(model.block_record(chunks, raw), model.Flags.DECODE_ERROR)
+    case.send()
+    case.op("WAIT_RESULTS", 0, 7)
+    case.expect_status(state | model.Flags.DECODE_ERROR)
+
+    # chunks cut short, and a long one, under a complete table
+    case.add(complete.record())
+    weights = block_random(rng, LLM_PROBABILITY)
+    book = complete.codebook()
+    raw = [((weight >> 8) & 0x80) | (weight & 0x7F) for weight in weights]
+    chunks = []
+    for lane in range(8):
+        bits = model.lane_bits(book, [(weights[column] >> 7) & 0xFF for column in model.lane_columns(lane, 8)])
+        chunk = model.pack_words(bits)
+        if lane == 5:
+            chunk = chunk[:-2]
+        elif lane == 1:
+            chunk = []
+        elif lane == 2:
+            chunk += [rng.getrandbits(32) for _ in range(3)]
+        chunks.append(chunk)
+    case.add(model.block_record(chunks, raw), model.Flags.CHUNK_OVERRUN)
+    case.add(block())
+    case.send()
+    case.op("WAIT_RESULTS", 0, 8)
+
+    # each flag is cleared by its own bit only
+    case.expect_status(state | model.Flags.DECODE_ERROR | model.Flags.CHUNK_OVERRUN)
+    case.clear_flags(model.Flags.DECODE_ERROR, state | model.Flags.CHUNK_OVERRUN)
+    case.clear_flags(model.Flags.CHUNK_OVERRUN, state)
+
+    case.add(block() + block())
+    case.send()
+    case.op("WAIT_RESULTS", 0, 9)
+    case.expect_status(state)
+    return case
+
+
+def activation():
+    case = Case("act", 606, 40)
+    rng = case.rng
+    table = model.Table.from_histogram(llm_histogram())
+    case.ctrl(1, 128)
+
+    def row(last_use, blocks=1, marker_on_later=False):
+        """Block records of a row; returns the start of each block and the row's end."""
+        starts = []
+        for index in range(blocks):
+            flag = last_use if index == 0 else marker_on_later
+            starts.append(case.add(model.encode_block(table, block_random(rng, LLM_PROBABILITY), flag))[0])
+        return starts, case.position
+
+    # a load offered during a row waits for the last_use row
+    case.load(gaussian_vector(rng, 128))
+    case.add(table.record())
+    first, _ = row(False)
+    case.send(first[0] + 20)
+    case.op("WAIT_SENT")
+    case.op("WAIT_LOAD", 0)
+    waiting = case.load(gaussian_vector(rng, 128))
+    case.op("A_QUIET", 0, 300)
+    _, released = row(True)
+    row(True)
+    case.send()
+    case.op("WAIT_RESULTS", 0, 3)
+    case.op("LOAD_AFTER", waiting, released - 1)
+    case.expect_status(TABLES_VALID)
+
+    # a load between rows, and one more while that vector is held
+    case.load(gaussian_vector(rng, 128))
+    case.op("WAIT_LOADS")
+    case.expect_status(TABLES_VALID | VECTOR_LOADED)
+    waiting = case.load(gaussian_vector(rng, 128))
+    case.op("A_QUIET", 0, 300)
+    row(False)
+    _, released = row(True)
+    case.send()
+    case.op("WAIT_RESULTS", 0, 5)
+    case.op("LOAD_AFTER", waiting, released - 1)
+    case.op("WAIT_LOADS")
+    row(True)
+    case.send()
+    case.op("WAIT_RESULTS", 0, 6)
+
+    # ACT_BEATS is read at the start of a load and ROW_BLOCKS at the start of a row
+    case.op("WAIT_CYCLES", 0, 200)
+    case.ctrl(2, 256)
+    case.op("A_GAP", 0, 75)
+    wide = case.load(gaussian_vector(rng, 256))
+    case.op("WAIT_LOAD_START", wide)
+    case.op("RING_WRITE", REG_CTRL, ctrl_value(2, 128))
+    case.op("WAIT_LOADS")
+    case.op("A_GAP", 0, 0)
+    starts, _ = row(False, 2, True)
+    case.send(starts[1] - 30)
+    case.op("WAIT_SENT")
+    case.ctrl(1, 128)
+    case.op("WAIT_CYCLES", 0, 200)
+    row(True)
+    case.send()
+    case.op("WAIT_RESULTS", 0, 8)
+    case.expect_status(TABLES_VALID)
+    return case
+
+
+def backpressure():
+    case = Case("backpressure", 707, 60)
+    rng = case.rng
+    table = model.Table.from_histogram(llm_histogram())
+    case.ctrl(1, 128)
+    case.load(gaussian_vector(rng, 128))
+    case.add(table.record())
+    spans = []
+    for _ in range(10):
+        spans.append(case.add(model.encode_block(table, block_random(rng, LLM_PROBABILITY))))
+
+    case.op("R_MODE", 0, 2)
+    case.send()
+    case.op("WAIT_CYCLES", 0, 2500)
+    case.op("W_QUIET", 0, 500)
+    # four rows outstanding: the fifth row may fill its rings but takes no raw beat beyond the skid buffer
+    case.op("W_MAX", 0, spans[4][1] - 64 + 16)
+    case.op("CHECK_ROWS")
+    case.expect_status(TABLES_VALID | VECTOR_LOADED, TABLES_VALID | VECTOR_LOADED)
+    case.op("R_MODE", 0, 1)
+    case.op("W_GAP", 0, 30)
+    case.op("WAIT_RESULTS", 0, 10)
+
+    for _ in range(8):
+        case.add(model.encode_block(table, block_random(rng, LLM_PROBABILITY)))
+    case.op("R_MODE", 0, 2)
+    case.send()
+    case.op("WAIT_CYCLES", 0, 3000)
+    case.op("R_MODE", 0, 1)
+    case.op("WAIT_RESULTS", 0, 18)
+    case.op("WAIT_CYCLES", 0, 300)
+    case.op("CHECK_ROWS")
+    return case
+
+
+def core_reset():
+    case = Case("core_reset", 808, 80)
+    rng = case.rng
+    table = model.Table.from_histogram(llm_histogram())
+
+    def rows(count, blocks, last_use=False):
+        """Rows of block records; returns the start of each block of the last row."""
+        for _ in range(count):
+            starts = []
+            for block in range(blocks):
+                weights = block_random(rng, LLM_PROBABILITY)
+                starts.append(case.add(model.encode_block(table, weights, last_use and block == 0))[0])
+        return starts
+
+    def reset(release=16, vector=True, check_rows=False):
+        """A core reset; the next table header is offered through it and must be taken soon after."""
+        case.op("CORE_RESET")
+        case.core_reset()
+        start = case.add(table.record())[0]
+        case.op("JUMP", 0, start)
+        case.op("SEND", 0, start + 1)
+        if vector:
+            case.load(gaussian_vector(rng, 256))
+        if check_rows:
+            case.op("RING_POST_READ", REG_ROWS)
+        case.op("CORE_RELEASE", 0, release)
+        if check_rows:
+            case.op("RING_WAIT")
+            case.op("EXPECT_DONE", 0, 1)
+            case.op("ROWS_AT_RESET")
+        case.op("SKIP_RESULTS", 0, case.row_index())
+        case.op("WAIT_SENT_WITHIN", 0, 260)
+
+    case.ctrl(2, 256)
+    case.load(gaussian_vector(rng, 256))
+    case.add(table.record())
+    rows(4, 2)
+
+    # in mid-traffic, with gaps and backpressure
+    case.op("W_GAP", 0, 20)
+    case.op("R_MODE", 0, 1)
+    case.send()
+    case.op("WAIT_RESULTS", 0, 1)
+    case.op("WAIT_CYCLES", 0, 150)
+    reset(check_rows=True)
+    rows(2, 2)
+    case.send()
+    case.op("WAIT_RESULTS", 0, case.row_index())
+    case.op("WAIT_CYCLES", 0, 300)
+    case.op("CHECK_ROWS")
+    case.expect_status(TABLES_VALID | VECTOR_LOADED)
+
+    # lanes stalled with full buffers, the source stopped in a raw section
+    case.op("R_MODE", 0, 0)
+    case.op("W_GAP", 0, 0)
+    rows(1, 2)
+    case.send(case.position - 30)
+    case.op("WAIT_SENT")
+    case.op("WAIT_CYCLES", 0, 400)
+    case.expect_status(TABLES_VALID | VECTOR_LOADED | ROW_ACTIVE)
+    reset(release=40, vector=False)
+    case.expect_status(0, 0x60F)
+
+    # lanes stalled with no vector, the stream held behind the full rings
+    rows(1, 2)
+    case.send()
+    case.op("WAIT_CYCLES", 0, 400)
+    case.expect_status(TABLES_VALID, 0x30F)
+    reset()
+    rows(1, 2)
+    case.send()
+    case.op("WAIT_RESULTS", 0, case.row_index())
+
+    # a core reset in each cycle of a ring frame and its crossing
+    for step in range(12):
+        row_blocks = 1 + step % 2
+        if step < 11:
+            case.op("RING_POST_WRITE", REG_CTRL, ctrl_value(row_blocks, 256))
+        else:
+            case.op("RING_POST_READ", REG_STATUS)
+        case.op("RING_CYCLES", 0, step)
+        case.op("CORE_RESET")
+        case.core_reset()
+        start = case.add(table.record())[0]
+        case.op("JUMP", 0, start)
+        case.op("SEND", 0, start + 1)
+        case.load(gaussian_vector(rng, 256))
+        case.op("CORE_RELEASE", 0, 16)
+        case.op("RING_WAIT")
+        case.op("EXPECT_DONE", 0, 1)
+        if step < 11:
+            case.row_blocks = row_blocks
+            case.decoder.set_row_blocks(row_blocks)
+            case.expect_register(REG_CTRL, ctrl_value(row_blocks, 256), CTRL_MASK)
+        case.op("SKIP_RESULTS", 0, case.row_index())
+        case.op("WAIT_SENT_WITHIN", 0, 260)
+        case.op("WAIT_CYCLES", 0, 250)
+        rows(1, case.row_blocks)
+        case.send()
+        case.op("WAIT_RESULTS", 0, case.row_index())
+    case.op("WAIT_CYCLES", 0, 300)
+    case.op("CHECK_ROWS")
+    return case
+
+
+def ring_reset():
+    case = Case("ring_reset", 909, 80)
+    rng = case.rng
+    table = model.Table.from_histogram(llm_histogram())
+    running = ctrl_value(1, 128)
+
+    # frames for other tiles, done frames, missing registers, read-only writes
+    case.op("RING_FRAME", (3 << 8) | 0x80 | REG_CTRL, 0x00000F01)
+    case.op("RING_FRAME", (0 << 8) | 0xC0 | REG_CTRL, 0x00000F01)
+    case.op("RING_FRAME", (0 << 8) | 0x40 | REG_ROWS, 0x12345678)
+    case.op("RING_FRAME", (0 << 8) | 0x00 | 6, 0xDEADBEEF)
+    case.op("MASK", 0, 0xFFFFFFFF)
+    case.op("EXPECT", 0, 0)
+    case.op("RING_FRAME", (0 << 8) | 0x80 | 7, 0xDEADBEEF)
+    case.op("RING_FRAME", (0 << 8) | 0x80 | REG_ID, 0x11111111)
+    case.op("RING_FRAME", (200 << 8) | 0x00 | REG_STATUS, 0xCAFEF00D)
+    case.expect_register(REG_ID, ID_VALUE)
+    case.expect_register(REG_CTRL, CTRL_RESET, CTRL_MASK)
+    case.op("RING_PAIR", REG_CTRL)
+    case.op("MASK", 0, CTRL_MASK)
+    case.op("EXPECT", 0, CTRL_RESET)
+
+    rows = 64
+    case.ctrl(1, 128)
+    case.load(gaussian_vector(rng, 128))
+    case.add(table.record())
+    for _ in range(rows):
+        case.add(model.encode_block(table, block_random(rng, LLM_PROBABILITY)))
+    case.op("W_GAP", 0, 40)
+    case.op("R_MODE", 0, 1)
+    case.send()
+    case.op("WAIT_RESULTS", 0, 1)
+
+    # a ring reset in each cycle of a write frame and of its crossing
+    for step in range(14):
+        case.op("RING_POST_WRITE", REG_CTRL, running)
+        case.op("RING_CYCLES", 0, step)
+        case.op("RING_RESET")
+        if step % 3 == 0:
+            # a whole frame inside the reset is dropped
+            case.op("RING_WAIT")
+            case.op("RING_POST_WRITE", REG_CTRL, running)
+            case.op("RING_RELEASE", 0, 14)
+            case.op("RING_WAIT")
+            case.op("EXPECT_DONE", 0, 0)
+        else:
+            case.op("RING_RELEASE", 0, 4)
+            case.op("RING_WAIT")
+        if step % 2 == 1:
+            # a write in the first cycle after the reset is taken whole or not at all
+            case.op("RING_POST_WRITE", REG_CTRL, ctrl_value(1, 128, 0))
+            case.op("RING_WAIT")
+            case.op("CTRL_AFTER_RESET", 0, ctrl_value(1, 128, 0))
+        case.op("WAIT_CYCLES", 0, 260)
+        case.op("W_QUIET", 0, 100)
+        if step % 2 == 0:
+            case.expect_register(REG_CTRL, CTRL_RESET, CTRL_MASK)
+        else:
+            case.expect_register(REG_ID, ID_VALUE)
+        case.op("RING_WRITE", REG_CTRL, running)
+        case.op("WAIT_CYCLES", 0, 150 + 40 * (step % 4))
+    case.op("W_GAP", 0, 0)
+    case.op("R_MODE", 0, 0)
+    case.op("WAIT_RESULTS", 0, rows)
+    case.op("WAIT_CYCLES", 0, 300)
+    case.op("CHECK_ROWS")
+    case.expect_register(REG_BLOCKS, rows)
+    return case
+
+
+def resets():
+    case = Case("resets", 1010, 60)
+    rng = case.rng
+    table = model.Table.from_histogram(llm_histogram())
+
+    case.ctrl(1, 128)
+    case.load(gaussian_vector(rng, 128))
+    case.add(table.record())
+    case.op("W_GAP", 0, 25)
+    case.op("R_MODE", 0, 1)
+
+    # each reset lands at a random point of four rows in flight
+    kinds = ["both", "core", "ring", "ring first", "both", "core first", "core", "ring"]
+    for kind in kinds:
+        for _ in range(4):
+            case.add(model.encode_block(table, block_random(rng, LLM_PROBABILITY)))
+        case.send()
+        case.op("WAIT_CYCLES", 0, rng.randint(40, 300))
+        core = kind != "ring"
+        ring = kind != "core"
+        if core:
+            case.op("CORE_RESET")
+            case.core_reset()
+            start = case.add(table.record())[0]
+            case.op("JUMP", 0, start)
+            case.op("SEND", 0, start + 1)
+        if ring:
+            case.op("RING_RESET")
+        if kind == "ring first":
+            case.op("RING_RELEASE", 0, 4)
+            case.op("CORE_RELEASE", 0, 60)
+        elif kind == "core first":
+            case.op("CORE_RELEASE", 0, 16)
+            case.op("RING_RELEASE", 0, 4)
+        else:
+            if ring:
+                case.op("RING_RELEASE", 0, 4)
+            if core:
+                case.op("CORE_RELEASE", 0, 16)
+        if ring:
+            # the ring node leaves reset three cycles after its pin and forwards nothing for one more
+            case.op("RING_CYCLES", 0, 6)
+        if core:
+            case.op("RING_READ", REG_ROWS)
+            case.op("ROWS_AT_RESET")
+            case.op("SKIP_RESULTS", 0, case.row_index())
+        if ring:
+            # the core's copy of CTRL falls back to the reset value, so nothing more is taken
+            case.op("WAIT_CYCLES", 0, 260)
+            case.op("W_QUIET", 0, 100)
+            case.expect_register(REG_CTRL, CTRL_RESET, CTRL_MASK)
+            case.op("RING_WRITE", REG_CTRL, ctrl_value(1, 128))
+        if core:
+            case.op("WAIT_SENT_WITHIN", 0, 400)
+            case.op("CHECK_ROWS")
+            case.expect_status(0, STATUS_MASK & ~TABLES_VALID)
+            case.load(gaussian_vector(rng, 128))
+    for _ in range(3):
+        case.add(model.encode_block(table, block_random(rng, LLM_PROBABILITY)))
+    case.send()
+    case.op("R_MODE", 0, 0)
+    case.op("WAIT_RESULTS", 0, case.row_index())
+    case.op("WAIT_CYCLES", 0, 300)
+    case.op("CHECK_ROWS")
+    return case
+
+
+def arithmetic():
+    case = Case("arith", 1111, 40)
+    rng = case.rng
+    low = [0x01, 0x02, 0x04, 0x08, 0x10, 0x20, 0x30, 0x3A, 0x3C, 0x3E, 0x40, 0x42, 0x44, 0x46, 0x48]
+    moderate = list(range(0x60, 0xA0, 2))
+    centre = list(range(0x75, 0x7E))
+    values = sorted(set([0x00, 0xFF] + low + moderate + centre))
+    assert len(values) <= 64
+    histogram = {value: rng.randint(1, 400) for value in values}
+    table = model.Table.from_histogram(histogram)
+    case.ctrl(1, 128)
+    case.add(table.record())
+
+    def bf16(sign, exponent, mantissa):
+        return (sign << 15) | (exponent << 7) | mantissa
+
+    def vector(exponents, sign=None, mantissa=None):
+        return [bf16(rng.getrandbits(1) if sign is None else sign, rng.choice(exponents),
+                     rng.getrandbits(7) if mantissa is None else mantissa) for _ in range(1024)]
+
+    def weights(exponents, sign=None, mantissa=None):
+        return [bf16(rng.getrandbits(1) if sign is None else sign, rng.choice(exponents),
+                     rng.getrandbits(7) if mantissa is None else mantissa) for _ in range(1024)]
+
+    rows = []
+    moderate_vector = vector(moderate)
+    rows.append((moderate_vector, weights(moderate)))
+    rows.append((vector(range(0xE8, 0xFF), 0), weights(list(range(0x70, 0x90, 2)), 0)))
+    rows.append((vector(range(0xE8, 0xFF)), weights(list(range(0x70, 0x90, 2)))))
+    rows.append((vector(range(0x01, 0x21)), weights(low)))
+    rows.append((vector(range(0x3A, 0x49)), weights([0x3A, 0x3C, 0x3E, 0x40, 0x42, 0x44, 0x46, 0x48])))
+    rows.append((vector(centre), weights([0x00])))
+
+    # one infinite weight, then infinity times zero, then a NaN activation
+    inf_row = weights(centre)
+    inf_row[333] = bf16(0, 0xFF, 0)
+    rows.append((vector(centre), inf_row))
+    zero_vector = vector(centre)
+    zero_vector[333] = bf16(1, 0x00, 0x15)
+    rows.append((zero_vector, list(inf_row)))
+    nan_vector = vector(centre)
+    nan_vector[700] = bf16(0, 0xFF, 0x40)
+    rows.append((nan_vector, weights(centre)))
+    rows.append((vector([0x00]), weights(centre)))
+
+    # products that cancel in their partial sum, and powers of two that make ties
+    pairs = weights(centre)
+    activations = vector(moderate)
+    for column in range(1024):
+        if (column // 32) % 2 == 1:
+            pairs[column] = pairs[column - 32] ^ 0x8000
+            activations[column] = activations[column - 32]
+    rows.append((activations, pairs))
+    rows.append((vector(list(range(0x7F, 0x98)), None, 0), weights(centre)))
+    rows.append((vector([0x7F], 0, 0), weights([0xFF], None, 0)))
+
+    # cases that only the last addition of the tree can show: inf + (-inf), and a negative sum below the
+    # normal range
+    ones = [bf16(0, 0x7F, 0)] * 1024
+    final_nan = weights(centre)
+    final_nan[0] = bf16(0, 0xFF, 0)
+    final_nan[4] = bf16(1, 0xFF, 0)
+    rows.append((ones, final_nan))
+    final_tiny = [bf16(rng.getrandbits(1), 0x00, rng.getrandbits(7)) for _ in range(1024)]
+    final_tiny[0] = bf16(1, 0x01, 0x40)
+    final_tiny[4] = bf16(0, 0x01, 0x00)
+    rows.append((ones, final_tiny))
+
+    for activations, row_weights in rows:
+        case.load(activations)
+        case.add(model.encode_block(table, row_weights, True))
+    case.op("A_GAP", 0, 10)
+    case.send()
+    case.op("WAIT_RESULTS", 0, len(rows))
+    return case
+
+
+def stress():
+    case = Case("stress", 1212, 60)
+    rng = case.rng
+    tables = [model.Table.from_histogram(llm_histogram()),
+              model.Table.from_histogram({value: rng.randint(1, 100) for value in range(0x70, 0x90)})]
+    probabilities = [LLM_PROBABILITY, {value: 1.0 for value in range(0x70, 0x90)}]
+    case.op("W_GAP", 0, 35)
+    case.op("A_GAP", 0, 35)
+    case.op("R_MODE", 0, 1)
+    case.ctrl(2, 256)
+    need = True
+    for tensor in range(4):
+        table = tables[tensor % 2]
+        case.add(table.record())
+        for _ in range(3):
+            last_use = rng.random() < 0.5
+            if need:
+                case.load(gaussian_vector(rng, 256))
+            need = last_use
+            blocks = [block_random(rng, probabilities[tensor % 2]) for _ in range(2)]
+            case.add(row_records(case, blocks, last_use, table))
+    case.send()
+    case.op("WAIT_RESULTS", 0, case.row_index())
+    case.op("WAIT_CYCLES", 0, 300)
+    case.op("CHECK_ROWS")
+    case.expect_register(REG_BLOCKS, 2 * case.row_index())
+    return case
+
+
+CASES = [workload, skew, mixed, tensors, malformed, activation, backpressure, core_reset, ring_reset, resets,
+         arithmetic, stress]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the testbench cases")
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("names", nargs="*")
+    arguments = parser.parse_args()
+    for build in CASES:
+        case = build()
+        if arguments.names and case.name not in arguments.names:
+            continue
+        shutil.rmtree(os.path.join(arguments.out, case.name), ignore_errors=True)
+        case.write(arguments.out)
+        print(f"{case.name}: {len(case.stream)} beats, {len(case.act)} activation words, "
+              f"{len(case.rows)} rows, {len(case.script)} commands")
+
+
+if __name__ == "__main__":
+    main()
