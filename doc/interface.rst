@@ -52,7 +52,7 @@ One result leaves for each row, in row order, through a four-entry FIFO. ``r_rea
 Register ring
 -------------
 
-The ring is a chain of tiles, each passing bytes from ``ring_in`` to ``ring_out`` with one ``ring_clk`` cycle of delay. A frame is six bytes on consecutive cycles with ``ring_in_valid`` high. A cycle with ``ring_in_valid`` low ends a frame, and a partial frame is dropped. Frames may follow each other without a gap.
+The ring is a chain of tiles, each passing bytes from ``ring_in`` to ``ring_out`` with one ``ring_clk`` cycle of delay. A frame is six bytes on consecutive cycles with ``ring_in_valid`` high. A cycle with ``ring_in_valid`` low ends a frame, and a partial frame is dropped. Frames may follow each other without a gap. After a ring reset the tile ignores the incoming bytes, and forwards none, until the first cycle with ``ring_in_valid`` low, so the rest of a frame cut by the reset is never taken as a frame.
 
 ======  ==================================================================================
 Byte    Content

@@ -84,7 +84,7 @@ The decoded weight of column ``c`` is ``{raw[7], exponent[7:0], raw[6:0]}``.
 Example
 ~~~~~~~
 
-A table with ``N[1] = 1``, ``N[2] = 1`` and ``N[3] = 2`` gives the codes ``0``, ``10``, ``110`` and ``111`` for ranks 0 to 3. Its Kraft sum is 512 + 256 + 2 x 128 = 1,024. The exponent sequence of ranks 0, 2, 1, 3, 0 is coded as ``0 110 10 111 0`` and packed into bits 31:21 of the first chunk word as ``0110 1011 10``.
+A table with ``N[1] = 1``, ``N[2] = 1`` and ``N[3] = 2`` gives the codes ``0``, ``10``, ``110`` and ``111`` for ranks 0 to 3. Its Kraft sum is 512 + 256 + 2 x 128 = 1,024. The exponent sequence of ranks 0, 2, 1, 3, 0 is coded as ``0 110 10 111 0`` and packed into bits 31:22 of the first chunk word as ``0110 1011 10``.
 
 Decode
 ------
@@ -133,11 +133,15 @@ Lane stages, counted from the advance in cycle ``A``:
 Cycle      Work
 =========  ==================================================================================
 A          window select, compare with the ten limits, one-hot length, next bit position
-A+1        rank, table read address registered
-A+2        table read data, joined with the raw byte into the BF16 weight
-A+3        BF16 product, formed exactly
-A+4..A+7   FP32 addition into the partial sum of the column's slot, four stages
+A+1        rank, sampled as the table address at the end of the cycle
+A+2        table read data captured
+A+3        join with the raw byte into the BF16 weight, operands registered
+A+4        BF16 product, formed exactly
+A+5..A+8   FP32 addition into the partial sum of the column's slot, four stages
+A+10       the row's partial sums leave the lane, after its last advance
 =========  ==================================================================================
+
+The raw byte and the activation of advance ``A`` reach every lane from registers in cycle A+3. Both travel about 150 to 180 um to the far lanes, so each passes one register on the way.
 
 The next bit position is selected from ten precomputed sums, so no adder follows the compare. The ten limits and offsets are in registers beside the decoder.
 

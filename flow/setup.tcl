@@ -58,7 +58,8 @@ set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 
 # openroad sessions
-if {[namespace exists ::sta] && [info commands define_corners] ne ""} {
+if {![info exists load_libraries]} { set load_libraries 1 }
+if {$load_libraries && [namespace exists ::sta] && [info commands define_corners] ne ""} {
   set_thread_count $threads
   source $platform_dir/liberty_suppressions.tcl
   if {![info exists flow_corners]} { set flow_corners {slow fast} }

@@ -188,9 +188,11 @@ class Case:
         self.op("SEND", 0, self.position if end is None else end)
 
     def ctrl(self, row_blocks, act_beats, enable=1):
+        """A CTRL write, then time for it to reach the core (100 ns) before the next row or load."""
         self.row_blocks = row_blocks
         self.decoder.set_row_blocks(row_blocks)
         self.op("RING_WRITE", REG_CTRL, ctrl_value(row_blocks, act_beats, enable))
+        self.op("WAIT_CYCLES", 0, 150)
 
     def expect_register(self, address, value, mask=0xFFFFFFFF):
         self.op("RING_READ", address)

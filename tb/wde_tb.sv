@@ -120,6 +120,7 @@ module wde_tb;
   real core_period = 1.0;
   real watchdog_ns = 1.0e6;
   bit ready_to_run = 1'b0;
+  bit powered = 1'b0;
 
   function automatic logic [31:0] next_random(input logic [31:0] state);
     logic [31:0] value;
@@ -321,7 +322,9 @@ module wde_tb;
     r_held_data = r_data;
 
     r_random = next_random(r_random);
-    case (r_mode)
+    if (!powered)
+      r_ready <= 1'b0;
+    else case (r_mode)
       0: r_ready <= 1'b1;
       1: r_ready <= r_random[31:30] != 2'b00;
       default: r_ready <= 1'b0;
@@ -605,6 +608,7 @@ module wde_tb;
     core_reset_release(16);
     ring_reset_release(4);
     repeat (6) @(posedge ring_clk);
+    powered = 1'b1;
 
     pc = 1;
     forever begin
