@@ -103,6 +103,23 @@ def fill_lane(rng, book, probabilities, words, columns=128):
     return exponents
 
 
+def code_at_offset(rng, table, length, index, residue, columns=128):
+    """Exponents of one lane whose code at index has the given length and starts at a bit offset equal to
+    residue modulo 32. The 31 codes before it are of length 1 or 2 and set the offset."""
+    book = table.codebook()
+    by_length = {}
+    for value, (_, size) in book.items():
+        by_length.setdefault(size, []).append(value)
+    values = [rng.choice(sorted(book)) for _ in range(columns)]
+    values[index] = rng.choice(sorted(by_length[length]))
+    before = sum(book[value][1] for value in values[:index - 31])
+    longer = (residue - before - 31) % 32
+    for position, step in enumerate(rng.sample(range(31), 31)):
+        values[index - 31 + step] = by_length[2 if position < longer else 1][0]
+    assert sum(book[value][1] for value in values[:index]) % 32 == residue
+    return values
+
+
 def random_raw(rng):
     return [rng.getrandbits(8) for _ in range(model.BLOCK_COLUMNS)]
 
@@ -195,9 +212,13 @@ class Case:
         self.op("WAIT_CYCLES", 0, 150)
 
     def expect_register(self, address, value, mask=0xFFFFFFFF):
-        self.op("RING_READ", address)
-        self.op("MASK", 0, mask)
-        self.op("EXPECT", 0, value)
+        # the status crossing is resent every few ring cycles, so counters are read at three phases of it
+        for gap in range(3 if address in (REG_ROWS, REG_BLOCKS) else 1):
+            if gap:
+                self.op("RING_CYCLES", 0, gap)
+            self.op("RING_READ", address)
+            self.op("MASK", 0, mask)
+            self.op("EXPECT", 0, value)
 
     def expect_status(self, value, mask=STATUS_MASK):
         self.op("WAIT_CYCLES", 0, 150)
@@ -410,6 +431,26 @@ def mixed():
     return case
 
 
+# code counts whose offsets, taken together, give every bit of OFF[L] both values for every length
+SWEEP_COUNTS = [
+    [1, 1, 0, 2, 1, 1, 1, 2, 2, 53],
+    [0, 1, 2, 4, 3, 4, 2, 2, 34, 4],
+    [0, 0, 3, 2, 1, 19, 2, 1, 15, 21],
+    [0, 0, 0, 1, 26, 2, 3, 0, 5, 1],
+    [0, 0, 0, 0, 3, 0, 4, 0, 0, 4],
+]
+
+
+def every_code_block(rng, table):
+    """A block in which every lane decodes each code of the table at least once."""
+    lanes = []
+    for _ in range(8):
+        values = list(table.exponents) + [rng.choice(table.exponents) for _ in range(128 - table.total)]
+        rng.shuffle(values)
+        lanes.append(values)
+    return block_from_lanes(lanes, random_raw(rng))
+
+
 def tensors():
     case = Case("tensors", 404, 30)
     rng = case.rng
@@ -442,6 +483,30 @@ def tensors():
     case.op("WAIT_RESULTS", 0, case.row_index())
     for row in rows_before[1:3]:
         case.op("INTERVAL", row, 128 + TENSOR_GAP + FILL)
+    case.op("WAIT_CYCLES", 0, 200)
+    case.expect_register(REG_BLOCKS, case.row_index())
+    case.expect_status(TABLES_VALID)
+
+    # tables in which every offset bit of every code length takes both values, each written with the
+    # stream idle behind it, and one block each that decodes every code in every lane
+    values = rng.sample(range(0x60, 0xA0), 64)
+    covered = set()
+    case.load(gaussian_vector(rng, 128))
+    for index, counts in enumerate(SWEEP_COUNTS):
+        table = model.Table(counts, values[:sum(counts)], values)
+        _, offsets = table.limits()
+        covered |= {(length, bit, offsets[length - 1] >> bit & 1)
+                    for length in range(1, 11) if counts[length - 1] for bit in range(6)}
+        case.add(table.record())
+        case.send()
+        case.op("WAIT_SENT")
+        case.op("WAIT_CYCLES", 0, 150)
+        case.add(model.encode_block(table, every_code_block(rng, table), index == len(SWEEP_COUNTS) - 1))
+        case.send()
+        rng.shuffle(values)
+    # OFF[1] is always 0
+    assert len(covered) == 2 * 6 * 9 + 6
+    case.op("WAIT_RESULTS", 0, case.row_index())
     case.op("WAIT_CYCLES", 0, 200)
     case.expect_register(REG_BLOCKS, case.row_index())
     case.expect_status(TABLES_VALID)
@@ -579,6 +644,71 @@ def malformed():
     case.send()
     case.op("WAIT_RESULTS", 0, 9)
     case.expect_status(state)
+
+    # a second bad header right behind the first is flagged again once the first is cleared
+    port_stop(case, 0x3 | (rng.getrandbits(120) << 8), model.Flags.RECORD_ERROR, state)
+    case.add([0xE | (rng.getrandbits(120) << 8)], model.Flags.RECORD_ERROR)
+    case.add(block() + block())
+    case.send()
+    case.op("W_QUIET", 0, 200)
+    case.op("RING_WRITE", REG_STATUS, model.Flags.RECORD_ERROR)
+    case.expect_status(state | model.Flags.RECORD_ERROR)
+    release_port(case, model.Flags.RECORD_ERROR)
+    case.op("WAIT_RESULTS", 0, case.row_index())
+    case.ctrl(1, 256)
+
+    # chunks cut inside a code of each length, and chunks whose last code of each length ends on the
+    # chunk end, in every lane
+    ladder = model.Table([1] * 9 + [2], rng.sample(range(0x70, 0x88), 11))
+    case.add(ladder.record())
+    book = ladder.codebook()
+    for block_index in range(20):
+        chunks = []
+        lane_exponents = []
+        for lane in range(8):
+            length = (block_index + lane) % 10 + 1
+            cut = (lane + block_index // 10) % 2 == 0
+            index = rng.randrange(40, 120) if cut else 127
+            # a cut code keeps length - 1 of its bits in the chunk
+            residue = (33 - length if cut else 32 - length) % 32
+            values = code_at_offset(rng, ladder, length, index, residue)
+            chunk = model.pack_words(model.lane_bits(book, values))
+            if cut:
+                start = len(model.lane_bits(book, values[:index]))
+                chunk = chunk[:(start + 31) // 32]
+            lane_exponents.append(values)
+            chunks.append(chunk)
+        weights = block_from_lanes(lane_exponents, random_raw(rng))
+        raw = [((weight >> 8) & 0x80) | (weight & 0x7F) for weight in weights]
+        case.add(model.block_record(chunks, raw), model.Flags.CHUNK_OVERRUN)
+
+    # a block whose chunks are all empty has no exponent beat
+    raw = random_raw(rng)
+    case.add(model.block_record([[] for _ in range(8)], raw), model.Flags.CHUNK_OVERRUN)
+    case.add(model.encode_block(ladder, block_random(rng, {value: 1.0 for value in ladder.exponents})))
+
+    # a window at or above the last limit in every lane, under incomplete tables
+    for counts in SWEEP_COUNTS[2:] + [SWEEP_COUNTS[0], [1] * 10]:
+        table = model.Table(counts, rng.sample(range(0x60, 0xA0), sum(counts)), rng.sample(range(1, 256), 64))
+        limits, _ = table.limits()
+        case.add(table.record())
+        book = table.codebook()
+        weights = block_random(rng, {value: 1.0 for value in table.exponents})
+        raw = [((weight >> 8) & 0x80) | (weight & 0x7F) for weight in weights]
+        chunks = []
+        for lane in range(8):
+            columns = model.lane_columns(lane, 8)
+            bad = rng.randrange(8, 120)
+            bits = model.lane_bits(book, [(weights[column] >> 7) & 0xFF for column in columns[:bad]])
+            bits += format(limits[-1] if lane % 2 == 0 else rng.randint(limits[-1], 1023), "010b")
+            bits += model.lane_bits(book, [(weights[column] >> 7) & 0xFF for column in columns[bad + 1:]])
+            chunks.append(model.pack_words(bits))
+        case.add(model.block_record(chunks, raw), model.Flags.DECODE_ERROR)
+    case.send()
+    case.op("WAIT_RESULTS", 0, case.row_index())
+    flags = model.Flags.CHUNK_OVERRUN | model.Flags.DECODE_ERROR
+    case.expect_status(state | flags)
+    case.clear_flags(flags, state)
     return case
 
 
@@ -926,6 +1056,56 @@ def resets():
     return case
 
 
+def bf16(sign, exponent, mantissa):
+    return (sign << 15) | (exponent << 7) | mantissa
+
+
+def carry_row(start, steps, upper_steps=()):
+    """Activations and weights of a row that drives slot 0 of every lane through round-ups.
+
+    The partial sum stays in one binade, with u the unit of its last place. It starts at the sum of
+    2^j u for j in start. Step t makes the lowest set bit of the sum t, subtracts u, which leaves t
+    trailing ones, and adds 0.75 u, which rounds up. A start of 2^24 u lies at the top of the binade
+    below, so its one step carries, and upper_steps then run in the binade above with twice the unit.
+    Each product is a weight of 2 or 3 times an activation of 2^exponent.
+    """
+    unit = -23
+    program = [(0, 2, power + unit - 1) for power in start]
+    trailing = []
+    for index, power in enumerate(steps):
+        if index > 0:
+            program.append((0, 2, power + unit - 1))
+        program += [(1, 2, unit - 1), (0, 3, unit - 2)]
+        trailing.append(power)
+    unit += 1
+    for power in upper_steps:
+        program += [(0, 2, power + unit - 1), (1, 2, unit - 1), (0, 3, unit - 2)]
+        trailing.append(power)
+    assert len(program) <= 32
+
+    # each round-up must see the fraction end in exactly t ones
+    total = 0.0
+    rounding = iter(trailing)
+    for sign, weight, exponent in program:
+        if weight == 3:
+            ulp = 2.0 ** (-23 if total < 2 else -22)
+            fraction = format(int(total / ulp) % (1 << 23), "023b")
+            assert len(fraction) - len(fraction.rstrip("1")) == next(rounding)
+            total += ulp
+        else:
+            total += (-1) ** sign * weight * 2.0 ** exponent
+
+    activations = [bf16(0, 0x7F, 0)] * 1024
+    weights = [bf16(column % 2, 0, (column // 2) * 29 % 128) for column in range(1024)]
+    for step, (sign, weight, exponent) in enumerate(program):
+        for lane in range(8):
+            column = 32 * step + lane
+            weights[column] = bf16(sign ^ (lane % 2), 0x80, 0x40 if weight == 3 else 0)
+            activations[column] = bf16(0, 127 + exponent, 0)
+    assert model.row_result(weights, activations) == 0
+    return activations, weights
+
+
 def arithmetic():
     case = Case("arith", 1111, 40)
     rng = case.rng
@@ -938,9 +1118,6 @@ def arithmetic():
     table = model.Table.from_histogram(histogram)
     case.ctrl(1, 128)
     case.add(table.record())
-
-    def bf16(sign, exponent, mantissa):
-        return (sign << 15) | (exponent << 7) | mantissa
 
     def vector(exponents, sign=None, mantissa=None):
         return [bf16(rng.getrandbits(1) if sign is None else sign, rng.choice(exponents),
@@ -993,6 +1170,18 @@ def arithmetic():
     final_tiny[0] = bf16(1, 0x01, 0x40)
     final_tiny[4] = bf16(0, 0x01, 0x00)
     rows.append((ones, final_tiny))
+
+    # rounding carries of every length: slot 0 of each lane steps through partial sums whose fraction ends
+    # in exactly t ones before a round-up, and the odd lanes take the negated weights, so the row is +0
+    rows.append(carry_row([23, 22], range(22, 12, -1)))
+    rows.append(carry_row([23, 12], range(12, 2, -1)))
+    rows.append(carry_row([24], [23], range(2, -1, -1)))
+
+    # products at the bottom of the normal range added to zero partial sums, then zero products added to
+    # them; the signs are equal, so no sum falls below the normal range
+    tiny_weights = [bf16(0, 0x40 if column < 32 else 0x00, column * 37 % 128) for column in range(1024)]
+    tiny_activations = [bf16(0, 0x40, 0) if column < 32 else bf16(0, 0x7F, 0) for column in range(1024)]
+    rows.append((tiny_activations, tiny_weights))
 
     for activations, row_weights in rows:
         case.load(activations)

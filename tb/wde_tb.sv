@@ -468,9 +468,14 @@ module wde_tb;
     while (cycle - last_result_cycle < QUIET_CYCLES || !core_settled)
       @(posedge core_clk);
     wait_cycles(QUIET_CYCLES);
-    ring_read(REG_ROWS);
-    if (last_value != rows_since_reset)
-      fail($sformatf("ROWS %0d, %0d results since the core reset", last_value, rows_since_reset));
+
+    // the status crossing is resent every few ring cycles, so the reads land on three phases of it
+    for (int read = 0; read < 3; read++) begin
+      repeat (read) @(posedge ring_clk);
+      ring_read(REG_ROWS);
+      if (last_value != rows_since_reset)
+        fail($sformatf("ROWS %0d, %0d results since the core reset", last_value, rows_since_reset));
+    end
   endtask
 
   // core reset at a random phase; the sources stop before the pin falls and stay stopped release_time told
