@@ -196,8 +196,10 @@ module wde_ingress #(
     table_half_after = table_half;
     case (state)
       PARSE_HEADER: begin
-        if (block_pop) begin
-          state_after = head_empty ? PARSE_RAW : PARSE_EXPONENT;
+        if (block_pop && head_empty) begin
+          state_after = PARSE_RAW;
+        end else if (block_pop) begin
+          state_after = PARSE_EXPONENT;
         end else if (table_pop) begin
           state_after = PARSE_TABLE_HOLD;
         end
@@ -350,57 +352,176 @@ module wde_ingress #(
   assign block_taken = block_push;
 
   // lane tags of the exponent words
-  // The tags of the next exponent beat are computed ahead into registers. Each lane keeps its
-  // words from the current round on, and the lanes still to come in the current round form a
-  // mask. A slot that finds the mask empty moves on to the next round.
-  logic [LANES-1:0][5:0] tag_left;
-  logic [LANES-1:0]      tag_pending;
-  logic [3:0][2:0]       slot_lane;
-  logic [3:0]            slot_valid;
-  logic [LANES-1:0][5:0] search_left;
-  logic [LANES-1:0]      search_pending;
-  logic [4:0][LANES-1:0] round_lanes;
-  logic [3:0][2:0]       found_lane;
-  logic [3:0]            found_valid;
-  logic [LANES-1:0]      found_pending;
-  logic [2:0]            found_rounds;
+  // The tags of the next exponent beat are computed ahead into registers. Segment 0 holds the
+  // lanes still to come in the current round and segment s the lanes with words s rounds
+  // later. The four words are the first four set bits of the segments in order, which always
+  // hold four words while four remain, because a round without words ends the section. Counts
+  // are held at 4 and kept as thermometer codes, and the segments are registers, so that the
+  // search loop holds no adder and no length compare.
+  localparam int SEGMENTS = 5;
+  localparam int BEYOND = 2 * SEGMENTS - 1;
+  localparam int PREFIX_STEPS = $clog2(LANES);
 
-  assign search_left = block_pop ? head_words : tag_left;
-  assign search_pending = block_pop ? round_lanes[0] : tag_pending;
+  typedef logic [4:1] count_t;
 
-  for (genvar round = 0; round < 5; round++) begin : g_round
+  function automatic count_t count_sum(input count_t first, input count_t second);
+    count_t sum;
+    for (int total = 1; total <= 4; total++) begin
+      sum[total] = first[total] || second[total];
+      for (int part = 1; part < total; part++) begin
+        sum[total] = sum[total] || (first[part] && second[total-part]);
+      end
+    end
+    return sum;
+  endfunction
+
+  function automatic logic [2:0] lane_number(input logic [LANES-1:0] pick);
+    logic [2:0] number;
+    number = 3'd0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      number = number | (pick[lane] ? 3'(lane) : 3'd0);
+    end
+    return number;
+  endfunction
+
+  logic [LANES-1:0][5:0]          tag_left;
+  logic [SEGMENTS-1:0][LANES-1:0] tag_segment;
+  logic [3:0][2:0]                slot_lane;
+  logic [3:0]                     slot_valid;
+  logic [BEYOND-1:0][LANES-1:0]   head_beyond;
+  logic [BEYOND-1:1][LANES-1:0]   tag_beyond;
+  logic [BEYOND-1:1][LANES-1:0]   beyond;
+  logic [LANES-1:0][5:0]          search_left;
+  logic [SEGMENTS-1:0][LANES-1:0] segment;
+  logic [3:0][2:0]                found_lane;
+  logic [3:0]                     found_valid;
+  logic [LANES-1:0][5:0]          found_left;
+  logic [SEGMENTS-1:0][LANES-1:0] found_segment;
+
+  // lanes with more than k words left, for the header and for the running state
+  for (genvar round = 0; round < BEYOND; round++) begin : g_beyond
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-      assign round_lanes[round][lane] = search_left[lane] > 6'(round);
+      assign head_beyond[round][lane] = head_words[lane] > 6'(round);
+      if (round > 0) begin : g_running
+        assign tag_beyond[round][lane] = tag_left[lane] > 6'(round);
+      end
     end
   end
 
-  always_comb begin
-    logic [LANES-1:0] pending;
-    logic [LANES-1:0] pick;
-    pending = search_pending;
-    found_rounds = 3'd0;
-    for (int slot = 0; slot < 4; slot++) begin
-      if (pending == '0) begin
-        found_rounds = found_rounds + 3'd1;
-        pending = round_lanes[found_rounds];
+  assign beyond = block_pop ? head_beyond[BEYOND-1:1] : tag_beyond;
+  assign search_left = block_pop ? head_words : tag_left;
+  assign segment = block_pop ? head_beyond[SEGMENTS-1:0] : tag_segment;
+
+  for (genvar round = 0; round < SEGMENTS; round++) begin : g_segment
+    // rank of every set bit within the segment, by a prefix count over the lanes
+    for (genvar step = 0; step <= PREFIX_STEPS; step++) begin : g_prefix
+      count_t [LANES-1:0] total;
+      for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+        if (step == 0) begin : g_start
+          assign total[lane] = {3'd0, segment[round][lane]};
+        end else if (lane >= (1 << (step - 1))) begin : g_add
+          assign total[lane] = count_sum(g_prefix[step-1].total[lane], g_prefix[step-1].total[lane - (1 << (step - 1))]);
+        end else begin : g_keep
+          assign total[lane] = g_prefix[step-1].total[lane];
+        end
       end
-      pick = pending & (~pending + 1'b1);
-      found_valid[slot] = pending != '0;
-      found_lane[slot] = 3'd0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        found_lane[slot] = found_lane[slot] | (pick[lane] ? 3'(lane) : 3'd0);
-      end
-      pending = pending & ~pick;
     end
-    found_pending = pending;
+
+    count_t [LANES-1:0] rank;
+    count_t             count;
+    count_t             base;
+    count_t             base_after;
+    logic [3:0]         base_is;
+    logic               last;
+    logic [3:0][2:0]    nth_lane;
+
+    assign rank[0] = '0;
+    for (genvar lane = 1; lane < LANES; lane++) begin : g_rank
+      assign rank[lane] = g_prefix[PREFIX_STEPS].total[lane-1];
+    end
+    assign count = g_prefix[PREFIX_STEPS].total[LANES-1];
+
+    // words before the segment
+    if (round == 0) begin : g_first
+      assign base = '0;
+    end else begin : g_later
+      assign base = g_segment[round-1].base_after;
+    end
+    assign base_after = count_sum(base, count);
+    assign base_is = {base[3] && !base[4], base[2] && !base[3], base[1] && !base[2], !base[1]};
+    assign last = !base[4] && base_after[4];
+
+    // lane of the n-th word of the segment
+    for (genvar index = 0; index < 4; index++) begin : g_nth
+      logic [LANES-1:0] pick;
+      for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+        if (index == 0) begin : g_first
+          assign pick[lane] = segment[round][lane] && !rank[lane][1];
+        end else begin : g_later
+          assign pick[lane] = segment[round][lane] && rank[lane][index] && !rank[lane][index+1];
+        end
+      end
+      assign nth_lane[index] = lane_number(pick);
+    end
+
+    // slot lanes and state after the fourth word, gathered over the segments
+    logic [3:0][2:0]                gathered_lane;
+    logic [LANES-1:0][5:0]          gathered_left;
+    logic [SEGMENTS-1:0][LANES-1:0] gathered_segment;
+    logic [3:0][2:0]                own_lane;
+    logic [LANES-1:0]               own_pending;
+    logic [LANES-1:0][5:0]          own_left;
+    logic [SEGMENTS-1:0][LANES-1:0] own_segment;
+
+    for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+      for (genvar index = 0; index <= slot; index++) begin : g_index
+        logic [2:0] upto;
+        logic [2:0] term;
+        assign term = (base_is[slot - index] && count[index + 1]) ? nth_lane[index] : 3'd0;
+        if (index == 0) begin : g_first
+          assign upto = term;
+        end else begin : g_later
+          assign upto = g_index[index-1].upto | term;
+        end
+      end
+      assign own_lane[slot] = g_index[slot].upto;
+    end
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_state
+      assign own_pending[lane] = last && segment[round][lane]
+                              && ((base_is[0] && rank[lane][4]) || (base_is[1] && rank[lane][3])
+                                  || (base_is[2] && rank[lane][2]) || (base_is[3] && rank[lane][1]));
+      assign own_left[lane] = (last && (search_left[lane] > 6'(round))) ? search_left[lane] - 6'(round) : 6'd0;
+    end
+
+    assign own_segment[0] = own_pending;
+    for (genvar later = 1; later < SEGMENTS; later++) begin : g_next
+      assign own_segment[later] = last ? beyond[later + round] : '0;
+    end
+
+    if (round == 0) begin : g_gather_first
+      assign gathered_lane = own_lane;
+      assign gathered_left = own_left;
+      assign gathered_segment = own_segment;
+    end else begin : g_gather_later
+      assign gathered_lane = g_segment[round-1].gathered_lane | own_lane;
+      assign gathered_left = g_segment[round-1].gathered_left | own_left;
+      assign gathered_segment = g_segment[round-1].gathered_segment | own_segment;
+    end
   end
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_found
+    assign found_valid[slot] = g_segment[SEGMENTS-1].base_after[slot + 1];
+  end
+
+  assign found_lane = g_segment[SEGMENTS-1].gathered_lane;
+  assign found_left = g_segment[SEGMENTS-1].gathered_left;
+  assign found_segment = g_segment[SEGMENTS-1].gathered_segment;
 
   always_ff @(posedge clk) begin
     if (block_pop || exponent_pop) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        tag_left[lane] <= (search_left[lane] > 6'(found_rounds)) ? search_left[lane] - 6'(found_rounds) : 6'd0;
-      end
-      tag_pending <= found_pending;
+      tag_left <= found_left;
+      tag_segment <= found_segment;
       slot_lane <= found_lane;
       slot_valid <= found_valid;
     end
@@ -435,6 +556,7 @@ module wde_ingress #(
   logic [TAIL_ENTRIES-1:0][31:0]      tail_word;
   logic [LANES-1:0][3:0]              write_sequence;
   logic [LANES-1:0][3:0]              read_sequence;
+  logic [LANES-1:0][4:0]              lane_waiting;
   logic [TAIL_ENTRIES-1:0]            allocate;
   logic [3:0][3:0]                    slot_sequence;
   logic [LANES-1:0][2:0]              lane_added;
@@ -478,14 +600,18 @@ module wde_ingress #(
       end
     end
 
-    // A lane may report free words one cycle late, so one word is always left spare.
-    assign ring_write[lane] = (|drain_match[lane]) && ring_port_free[lane] && (ring_free_words[lane] >= 9'd2);
+    // The write strobe comes from a count of the lane's waiting words, so that only the port's
+    // own free signal is on the path back to the lane. A lane may report free words one cycle
+    // late, so one word is always left spare.
+    assign ring_write[lane] = (lane_waiting[lane] != 5'd0) && ring_port_free[lane] && (ring_free_words[lane] >= 9'd2);
 
     always_ff @(posedge clk) begin
       if (rst) begin
         write_sequence[lane] <= 4'd0;
         read_sequence[lane] <= 4'd0;
+        lane_waiting[lane] <= 5'd0;
       end else begin
+        lane_waiting[lane] <= lane_waiting[lane] + (exponent_pop ? 5'(lane_added[lane]) : 5'd0) - 5'(ring_write[lane]);
         if (exponent_pop) begin
           write_sequence[lane] <= write_sequence[lane] + 4'(lane_added[lane]);
         end
@@ -535,23 +661,21 @@ module wde_ingress #(
 
   // table check
   // The canonical registers are built one length a cycle: LIM[L] = (C[L] + N[L]) 2^(10-L),
-  // OFF[L] = B[L] - C[L] and C[L+1] = 2 (C[L] + N[L]). The last sum is the Kraft sum.
+  // OFF[L] = B[L] - C[L] and C[L+1] = 2 (C[L] + N[L]). The last sum is the Kraft sum, and the
+  // verdict is registered before it steers the parser.
   logic [69:0]  check_counts;
   logic [3:0]   check_step;
   logic [17:0]  check_code;
   logic [10:0]  check_base;
   logic [17:0]  check_sum;
   logic [10:0]  check_base_next;
-  logic         check_last;
+  logic         check_done;
+  logic         check_fits;
 
   assign check_sum = check_code + 18'(check_counts[6:0]);
   assign check_base_next = check_base + 11'(check_counts[6:0]);
-  assign check_last = (load_state == LOAD_CHECK) && (check_step == 4'd9);
-  assign check_accept = check_last
-                     && (check_sum <= 18'd1024)
-                     && (check_base_next != 11'd0)
-                     && (check_base_next <= 11'd64);
-  assign check_reject = check_last && !check_accept;
+  assign check_accept = check_done && check_fits;
+  assign check_reject = check_done && !check_fits;
   assign table_rejected_set = check_reject;
 
   always_ff @(posedge clk) begin
@@ -566,6 +690,18 @@ module wde_ingress #(
       check_code <= {check_sum[16:0], 1'b0};
       check_base <= check_base_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_done <= 1'b0;
+    end else begin
+      check_done <= (load_state == LOAD_CHECK) && (check_step == 4'd9);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_fits <= (check_sum <= 18'd1024) && (check_base_next != 11'd0) && (check_base_next <= 11'd64);
   end
 
   for (genvar length = 0; length < 10; length++) begin : g_canon
@@ -586,6 +722,9 @@ module wde_ingress #(
   logic [1:0] read_pending;
   logic [5:0] rank_first;
   logic [5:0] rank_second;
+  logic [63:0] table_word;
+
+  assign table_word = table_parity ? staging_read_data[1] : staging_read_data[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -674,12 +813,12 @@ module wde_ingress #(
     rank_first <= read_rank[5:0];
     rank_second <= rank_first;
     table_rank <= rank_second;
-    table_exponent <= staging_read_data[table_parity][8*rank_second[2:0] +: 8];
+    table_exponent <= table_word[8*rank_second[2:0] +: 8];
   end
 
   // staging macro requests
-  // One request a cycle reaches each macro: a raw write and a high-half read never meet, and
-  // table stores go to the other macro than the high-half reads of the last block.
+  // Each macro sees at most one request a cycle. A raw write and a high-half read never meet,
+  // and table beats are stored in the macro that the last block's high-half reads do not use.
   logic       raw_take;
   logic       high_read;
 

@@ -22,20 +22,17 @@ module wde_reduce #(
   localparam int RESULT_LEVEL = 5;
 
   // partial sums, P[l][s] at index 4l + s
-  // Missing lanes read as +0, which gives S[l] = +0 for them.
-  logic [31:0][31:0] partial;
-  logic [4:0]        pair;
-  logic              pairs_left;
+  logic [31:0] partial [4*LANES];
+  logic [4:0]  pair;
+  logic        pairs_left;
 
-  for (genvar lane = 0; lane < 8; lane++) begin : g_partial
-    if (lane < LANES) begin : g_present
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_partial
+    for (genvar slot = 0; slot < 4; slot++) begin : g_slot
       always_ff @(posedge clk) begin
         if (psum_valid[lane]) begin
-          partial[4*lane +: 4] <= psum[lane];
+          partial[4*lane + slot] <= psum[lane][slot];
         end
       end
-    end else begin : g_absent
-      assign partial[4*lane +: 4] = '0;
     end
   end
 
@@ -50,7 +47,7 @@ module wde_reduce #(
   add_tag_t [ADD_STAGES-1:0] tag;
   add_tag_t                  issue_tag;
   add_tag_t                  out_tag;
-  logic [4:1][31:0]          held;
+  logic [31:0]               held [1:4];
   logic [4:1]                held_valid;
   logic [31:0]               operand_a;
   logic [31:0]               operand_b;
@@ -68,11 +65,14 @@ module wde_reduce #(
     if (pair_back) begin
       operand_a = held[out_tag.level];
       operand_b = sum;
-      issue_tag = '{valid: 1'b1, level: out_tag.level + 3'd1};
+      issue_tag.valid = 1'b1;
+      issue_tag.level = out_tag.level + 3'd1;
     end else begin
-      operand_a = partial[{pair[3:0], 1'b0}];
-      operand_b = partial[{pair[3:0], 1'b1}];
-      issue_tag = '{valid: leaf_issue, level: 3'd1};
+      // missing lanes read as +0, which gives S[l] = +0 for them
+      operand_a = (pair < 5'(2*LANES)) ? partial[{pair[3:0], 1'b0}] : 32'd0;
+      operand_b = (pair < 5'(2*LANES)) ? partial[{pair[3:0], 1'b1}] : 32'd0;
+      issue_tag.valid = leaf_issue;
+      issue_tag.level = 3'd1;
     end
   end
 
@@ -136,7 +136,11 @@ module wde_reduce #(
     end else begin
       if (port_load) begin
         r_valid <= queue_out || result_valid;
-        r_data <= queue_out ? queue[0] : sum;
+      end
+      if (queue_out) begin
+        r_data <= queue[0];
+      end else if (port_load && result_valid) begin
+        r_data <= sum;
       end
       queue_count <= queue_kept + 2'(result_valid && !(port_load && (queue_count == 2'd0)));
       row_done <= transfer;

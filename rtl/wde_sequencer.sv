@@ -76,27 +76,40 @@ module wde_sequencer #(
   block_entry_t       pushed;
 
   assign head = queue[0];
-  assign pushed = '{epoch: block_epoch, index: block_index, last_use: block_last_use,
-                    row_last: block_row_last, row_first: block_row_first};
+  assign pushed.epoch = block_epoch;
+  assign pushed.index = block_index;
+  assign pushed.last_use = block_last_use;
+  assign pushed.row_last = block_row_last;
+  assign pushed.row_first = block_row_first;
 
   // position of the next advance
+  // The shape of the next advance is held in registers, so the decision below is a plain AND.
   logic [9:0]  position;
   logic [7:0]  words_fetched;
   logic [2:0]  residual;
   logic        parity;
-  logic [10:0] position_end;
+  logic        block_first;
   logic        advance_last;
   logic [3:0]  columns;
   logic        fetch;
   logic        fetch_low;
+  logic [9:0]  position_after;
+  logic [7:0]  words_after;
+  logic [2:0]  residual_after;
+  logic [10:0] end_after;
+  logic        last_after;
+  logic [3:0]  columns_after;
+  logic        fetch_after;
   logic        row_start;
 
-  assign position_end = {1'b0, position} + 11'(LANES);
-  assign advance_last = position_end >= 11'(BLOCK_BYTES);
-  assign columns = advance_last ? 4'(BLOCK_BYTES - 32'(position)) : 4'(LANES);
-  assign fetch = {1'b0, residual} < columns;
-  assign fetch_low = fetch && !words_fetched[6];
-  assign row_start = head.row_first && (position == 10'd0);
+  assign position_after = advance_last ? 10'd0 : position + 10'(LANES);
+  assign words_after = advance_last ? 8'd0 : words_fetched + 8'(fetch);
+  assign residual_after = advance_last ? 3'd0 : 3'({1'b0, residual} + (fetch ? 4'd8 : 4'd0) - 4'(LANES));
+  assign end_after = {1'b0, position_after} + 11'(LANES);
+  assign last_after = end_after >= 11'(BLOCK_BYTES);
+  assign columns_after = last_after ? 4'(BLOCK_BYTES - 32'(position_after)) : 4'(LANES);
+  assign fetch_after = {1'b0, residual_after} < columns_after;
+  assign row_start = head.row_first && block_first;
 
   // advance decision
   logic [2:0] outstanding_rows;
@@ -145,17 +158,21 @@ module wde_sequencer #(
       words_fetched <= 8'd0;
       residual <= 3'd0;
       parity <= 1'b0;
+      block_first <= 1'b1;
+      advance_last <= 1'b0;
+      columns <= 4'(LANES);
+      fetch <= 1'b1;
+      fetch_low <= 1'b1;
     end else if (advance_next) begin
-      if (advance_last) begin
-        position <= 10'd0;
-        words_fetched <= 8'd0;
-        residual <= 3'd0;
-        parity <= !parity;
-      end else begin
-        position <= position_end[9:0];
-        words_fetched <= words_fetched + 8'(fetch);
-        residual <= 3'({1'b0, residual} + (fetch ? 4'd8 : 4'd0) - 4'(LANES));
-      end
+      position <= position_after;
+      words_fetched <= words_after;
+      residual <= residual_after;
+      parity <= parity ^ advance_last;
+      block_first <= advance_last;
+      advance_last <= last_after;
+      columns <= columns_after;
+      fetch <= fetch_after;
+      fetch_low <= fetch_after && !words_after[6];
     end
   end
 
@@ -213,8 +230,8 @@ module wde_sequencer #(
   end
 
   // idle for a table write
-  // The lanes raise lane_busy one cycle after an advance, so the last three advance cycles are
-  // also checked here.
+  // The last code of an advance in cycle A reads its table in A+1, so the tables may be written
+  // once no advance of the old tables is queued and none came in the last three cycles.
   logic [2:0] advance_history;
 
   always_ff @(posedge clk) begin
@@ -227,8 +244,7 @@ module wde_sequencer #(
 
   assign sequencer_idle = ((queue_count == 2'd0) || (head.epoch != tables_epoch))
                        && !raw_advance
-                       && (advance_history == 3'd0)
-                       && (lane_busy == '0);
+                       && (advance_history == 3'd0);
 
   // status
   logic [3:0] flag_set;
@@ -243,7 +259,7 @@ module wde_sequencer #(
     end else begin
       flags <= (flags & ~clear_flags) | flag_set;
       block_count <= block_count + 32'(block_taken);
-      row_active <= row_open || (queue_count != 2'd0);
+      row_active <= row_open || (queue_count != 2'd0) || (lane_busy != '0);
     end
   end
 
