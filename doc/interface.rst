@@ -37,7 +37,7 @@ Port timing budgets (input and output delay against the mean clock arrival at th
 Weight port
 -----------
 
-``w_ready`` is low during a core reset, while ``enable`` is 0, while ``table_rejected`` or ``record_error`` is set, and while the block cannot take the next beat. It may fall in any cycle. The stream is taken in record order only, so a source that stops in mid-record resumes at the next beat. A table record is held (``w_ready`` low after its header) until the previous row's last code has passed its table read.
+``w_ready`` is low during a core reset, while ``enable`` is 0, while ``table_rejected`` or ``record_error`` is set, and while the block cannot take the next beat. It may fall in any cycle. Beats already taken are processed whatever ``enable`` does, and ``enable`` = 0 only stops new transfers on the weight and activation ports. The stream is taken in record order only, so a source that stops in mid-record resumes at the next beat. A table record is taken at the stream rate. Its four exponent beats are checked and parked in the staging macro that the next block will use, and the lane tables are written from there once the previous row's last code has passed its table read. Blocks of the new tensor may be taken meanwhile, and they advance only after the write.
 
 Activation port
 ---------------
@@ -78,7 +78,7 @@ Address  Name         Access  Reset        Fields
 5 to 7   (none)       RO      0
 =======  ===========  ======  ===========  ===============================================================
 
-``ROW_BLOCKS`` and ``ACT_BEATS`` are read by the core at the start of each row and each load, so changing them during a row or a load takes effect at the next one. A value of 0 in either field is taken as its largest value. A row must not read words past the loaded ``ACT_BEATS``; those activations are unspecified.
+``ROW_BLOCKS`` and ``ACT_BEATS`` are read by the core at the start of each row and each load, so changing them during a row or a load takes effect at the next one. A value of 0 in either field, or a ``ROW_BLOCKS`` above 8, or an ``ACT_BEATS`` above 1,024, is taken as the field's largest legal value (8 or 1,024). A row must not read words past the loaded ``ACT_BEATS``; those activations are unspecified.
 
 Writing 1 to a flag bit of ``STATUS`` clears it. A flag that the core sets in the same cycle as the clear arrives stays set. Counters and flags are read as the latest snapshot from the core, at most 100 ns old.
 

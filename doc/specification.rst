@@ -149,9 +149,9 @@ The next bit position is selected from ten precomputed sums, so no adder follows
 
 **Tail buffer.** Every exponent word enters a 16-entry buffer in ingress, tagged with its lane. In every cycle, each lane whose ring port is free takes its oldest waiting word, so several lanes are served in one cycle. Words of one lane are written in arrival order. A beat is taken only when the buffer has room for its four words. The buffer holds the skewed tail of a record (up to 14 words of one lane arriving four to a beat) and drains during the following raw section. With ``k`` lanes coding every exponent in 10 bits, all other lanes shorter, the longest chunk exceeds the others by at most 40 - 26 = 14 words at 15 bits a weight, and the ring port is free in at least two cycles of three, so 16 entries suffice.
 
-**Staging.** The high half of raw beat ``k`` of block ``b`` is written to staging macro ``b mod 2`` at address ``k`` when the beat is taken. It is read at advance ``64 + k`` of the block.
+**Staging.** The high half of raw beat ``k`` of block ``b`` is written to staging macro ``b mod 2`` at address ``k`` when the beat is taken. It is read for advance ``64 + k`` of the block, from address registers loaded in that advance's cycle A, and reaches the lanes in A+3 like the low half. The weight port has a pin register and a two-entry skid buffer, so ``w_ready`` can be registered at one beat a cycle.
 
-**Table load.** A table record is held in ingress until the previous row's last code has passed its table read. Its ranks are then written to all lane tables at once, one rank a cycle, and the decode registers are loaded. A table record inside a row (after a block record that is not the row's last) is a record error.
+**Table load.** A table record is checked in about 12 cycles as it arrives. Its four exponent beats are parked at addresses 64 to 71 of the staging macro that the next block will use, so the stream keeps flowing. Once no block of the old table is queued and no lane has advanced for three cycles (the last table read is at A+2), the ranks are written to all lane tables at once, one rank a cycle, and the decode registers are loaded. Blocks taken after the table wait for that write before they advance. A table record inside a row (after a block record that is not the row's last) is a record error. A block record is legal once a table has been accepted since reset or since the last rejection.
 
 **Activation store.** Word ``j`` of the vector (columns ``8j`` to ``8j+7``) is in bank ``j mod 4`` at address ``floor(j / 4)``. A load writes ``ACT_BEATS`` beats, words 0 to ``ACT_BEATS - 1``, one a cycle. The store is empty after reset. A load is taken only while the store is empty, and once its first beat is taken the whole vector is loaded before a row starts. The store is emptied when the last advance of a row whose first header has ``last_use`` set has read its word. So every row uses exactly one vector, and which vector a row uses follows from the stream alone.
 
