@@ -92,7 +92,6 @@ module wde_ingress #(
   logic [1:0]   kept;
   logic [1:0]   count_after;
   logic [127:0] head_after;
-  logic         head_after_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -108,7 +107,6 @@ module wde_ingress #(
 
   assign kept = skid_count - 2'(pop);
   assign count_after = kept + 2'(input_valid);
-  assign head_after_valid = count_after != 2'd0;
 
   always_comb begin
     if (pop) begin
@@ -126,10 +124,14 @@ module wde_ingress #(
   end
 
   // The ready for the next cycle leaves room for the beat that may be taken in this cycle and
-  // for one more, and counts only the pop already decided for the next cycle.
-  logic [2:0] room_needed;
+  // for one more, and counts only the pop already decided for the next cycle. The fill is
+  // worked out for both values of pop, which is selected last.
+  logic [1:0] fill_loose;
+  logic [1:0] fill_tight;
+  logic       fill_fits;
 
-  assign room_needed = 3'(count_after) - 3'(pop_next) + 3'(w_ready) + 3'd1;
+  assign fill_fits = pop ? (fill_loose[1] || (pop_next && fill_tight[1]))
+                         : (fill_loose[0] || (pop_next && fill_tight[0]));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -143,7 +145,7 @@ module wde_ingress #(
               && !port_stopped
               && !table_rejected_set
               && !record_error_set
-              && (room_needed <= 3'd2);
+              && fill_fits;
     end
   end
 
@@ -178,62 +180,72 @@ module wde_ingress #(
   logic         check_accept;
   logic         check_reject;
   logic         header_pop;
+  logic         header_block;
+  logic         header_table;
+  logic         header_error;
   logic         block_pop;
   logic         table_pop;
   logic         exponent_pop;
   logic         store_step;
 
   assign header_pop = pop && (state == PARSE_HEADER);
-  assign block_pop = header_pop && (head_type == 4'd2) && table_accepted;
-  assign table_pop = header_pop && (head_type == 4'd1) && !row_open;
+  assign header_block = (head_type == 4'd2) && table_accepted;
+  assign header_table = (head_type == 4'd1) && !row_open;
+  assign header_error = (state == PARSE_HEADER) && !header_block && !header_table;
+  assign block_pop = header_pop && header_block;
+  assign table_pop = header_pop && header_table;
   assign exponent_pop = pop && (state == PARSE_EXPONENT);
   assign store_step = (state == PARSE_TABLE_STORE) && (skid_count != 2'd0);
 
-  assign record_error_set = header_pop && !block_pop && !table_pop;
+  assign record_error_set = pop && header_error;
+  assign table_half_after = store_step ? !table_half : table_half;
 
-  always_comb begin
-    state_after = state;
-    table_half_after = table_half;
-    case (state)
-      PARSE_HEADER: begin
-        if (block_pop && head_empty) begin
-          state_after = PARSE_RAW;
-        end else if (block_pop) begin
-          state_after = PARSE_EXPONENT;
-        end else if (table_pop) begin
-          state_after = PARSE_TABLE_HOLD;
-        end
-      end
-      PARSE_TABLE_HOLD: begin
-        if (check_accept) begin
-          state_after = PARSE_TABLE_STORE;
-        end else if (check_reject) begin
-          state_after = PARSE_HEADER;
-        end
-      end
-      PARSE_TABLE_STORE: begin
-        if (store_step) begin
-          table_half_after = !table_half;
-          if (table_half && (table_beat == 2'd3)) begin
-            state_after = PARSE_HEADER;
+  // next state for either value of pop
+  parse_state_t state_choice [2];
+
+  for (genvar popped = 0; popped < 2; popped++) begin : g_state_choice
+    always_comb begin
+      state_choice[popped] = state;
+      case (state)
+        PARSE_HEADER: begin
+          if ((popped == 1) && header_block && head_empty) begin
+            state_choice[popped] = PARSE_RAW;
+          end else if ((popped == 1) && header_block) begin
+            state_choice[popped] = PARSE_EXPONENT;
+          end else if ((popped == 1) && header_table) begin
+            state_choice[popped] = PARSE_TABLE_HOLD;
           end
         end
-      end
-      PARSE_EXPONENT: begin
-        if (pop && (words_left <= 9'd4)) begin
-          state_after = PARSE_RAW;
+        PARSE_TABLE_HOLD: begin
+          if (check_accept) begin
+            state_choice[popped] = PARSE_TABLE_STORE;
+          end else if (check_reject) begin
+            state_choice[popped] = PARSE_HEADER;
+          end
         end
-      end
-      PARSE_RAW: begin
-        if (pop && (raw_index == 6'd63)) begin
-          state_after = PARSE_HEADER;
+        PARSE_TABLE_STORE: begin
+          if (store_step && table_half && (table_beat == 2'd3)) begin
+            state_choice[popped] = PARSE_HEADER;
+          end
         end
-      end
-      default: begin
-        state_after = PARSE_HEADER;
-      end
-    endcase
+        PARSE_EXPONENT: begin
+          if ((popped == 1) && (words_left <= 9'd4)) begin
+            state_choice[popped] = PARSE_RAW;
+          end
+        end
+        PARSE_RAW: begin
+          if ((popped == 1) && (raw_index == 6'd63)) begin
+            state_choice[popped] = PARSE_HEADER;
+          end
+        end
+        default: begin
+          state_choice[popped] = PARSE_HEADER;
+        end
+      endcase
+    end
   end
+
+  assign state_after = pop ? state_choice[1] : state_choice[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -258,34 +270,74 @@ module wde_ingress #(
   end
 
   // pop of the next cycle's head
-  logic [3:0] type_after;
-  logic       header_ready;
-  logic       tail_room;
+  // Pop is the latest of the parser registers, so the decision is made for both of its values
+  // and pop selects at the end. A raw pop from the sequencer implies a raw head, so it is
+  // added after the select.
+  logic [2:0][3:0] candidate_type;
+  logic [2:0]      candidate_ready;
+  logic [1:0]      pop_choice;
+  logic [1:0]      raw_choice;
+  logic [1:0]      tail_room;
 
-  assign type_after = head_after[3:0];
+  assign candidate_type = {input_data[3:0], skid_next[3:0], skid_head[3:0]};
 
-  always_comb begin
-    case (type_after)
-      4'd1: header_ready = row_open || (load_state == LOAD_IDLE);
-      4'd2: header_ready = !table_accepted || (&chunk_space);
-      default: header_ready = 1'b1;
-    endcase
-  end
-
-  always_comb begin
-    pop_next = 1'b0;
-    if (head_after_valid) begin
-      case (state_after)
-        PARSE_HEADER: pop_next = header_ready && !port_stopped && !table_rejected_set && !record_error_set;
-        PARSE_TABLE_STORE: pop_next = table_half_after;
-        PARSE_EXPONENT: pop_next = tail_room;
-        PARSE_RAW: pop_next = raw_pop;
-        default: pop_next = 1'b0;
+  for (genvar candidate = 0; candidate < 3; candidate++) begin : g_candidate
+    always_comb begin
+      case (candidate_type[candidate])
+        4'd1: candidate_ready[candidate] = row_open || (load_state == LOAD_IDLE);
+        4'd2: candidate_ready[candidate] = !table_accepted || (&chunk_space);
+        default: candidate_ready[candidate] = 1'b1;
       endcase
     end
   end
 
-  assign raw_available = head_after_valid && (state_after == PARSE_RAW);
+  for (genvar popped = 0; popped < 2; popped++) begin : g_pop_choice
+    logic [1:0] count;
+    logic [2:0] fill;
+    logic       present;
+    logic       ready;
+    logic       room;
+
+    assign count = skid_count - 2'(popped) + 2'(input_valid);
+    assign present = count != 2'd0;
+    assign fill = 3'(count) + 3'(w_ready);
+    assign fill_loose[popped] = fill <= 3'd1;
+    assign fill_tight[popped] = fill == 3'd2;
+
+    if (popped == 1) begin : g_popped
+      assign ready = (skid_count == 2'd2) ? candidate_ready[1] : candidate_ready[2];
+      assign room = (state == PARSE_EXPONENT) ? tail_room[1] : tail_room[0];
+    end else begin : g_held
+      assign ready = (skid_count != 2'd0) ? candidate_ready[0] : candidate_ready[2];
+      assign room = tail_room[0];
+    end
+
+    always_comb begin
+      pop_choice[popped] = 1'b0;
+      if (present) begin
+        case (state_choice[popped])
+          PARSE_HEADER: pop_choice[popped] = ready && !port_stopped && !table_rejected_set
+                                          && !((popped == 1) && header_error);
+          PARSE_TABLE_STORE: pop_choice[popped] = table_half_after;
+          PARSE_EXPONENT: pop_choice[popped] = room;
+          default: pop_choice[popped] = 1'b0;
+        endcase
+      end
+    end
+
+  end
+
+  // raw section in the next cycle, written out flat for the sequencer
+  logic raw_entry;
+
+  assign raw_entry = ((state == PARSE_HEADER) && header_block && head_empty)
+                  || ((state == PARSE_EXPONENT) && (words_left <= 9'd4))
+                  || ((state == PARSE_RAW) && (raw_index != 6'd63));
+  assign raw_choice[0] = g_pop_choice[0].present && (state == PARSE_RAW);
+  assign raw_choice[1] = g_pop_choice[1].present && raw_entry;
+
+  assign pop_next = (pop ? pop_choice[1] : pop_choice[0]) || raw_pop;
+  assign raw_available = pop ? raw_choice[1] : raw_choice[0];
 
   // row tracking
   logic [3:0] row_length;
@@ -399,18 +451,35 @@ module wde_ingress #(
   logic [SEGMENTS-1:0][LANES-1:0] found_segment;
 
   // lanes with more than k words left, for the header and for the running state
+  // The header compares are registered with the head itself.
   for (genvar round = 0; round < BEYOND; round++) begin : g_beyond
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-      assign head_beyond[round][lane] = head_words[lane] > 6'(round);
+      always_ff @(posedge clk) begin
+        head_beyond[round][lane] <= head_after[8 + 6*lane +: 6] > 6'(round);
+      end
       if (round > 0) begin : g_running
         assign tag_beyond[round][lane] = tag_left[lane] > 6'(round);
       end
     end
   end
 
-  assign beyond = block_pop ? head_beyond[BEYOND-1:1] : tag_beyond;
-  assign search_left = block_pop ? head_words : tag_left;
-  assign segment = block_pop ? head_beyond[SEGMENTS-1:0] : tag_segment;
+  // The search registers load only on a pop, so the header is chosen without pop. The choice is
+  // registered a cycle ahead, because it steers the whole search.
+  logic search_header;
+  logic table_accepted_after;
+
+  assign table_accepted_after = ((load_state == LOAD_CHECK) && (check_accept || check_reject)) ? check_accept : table_accepted;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      search_header <= 1'b0;
+    end else begin
+      search_header <= (state_after == PARSE_HEADER) && (head_after[3:0] == 4'd2) && table_accepted_after;
+    end
+  end
+  assign beyond = search_header ? head_beyond[BEYOND-1:1] : tag_beyond;
+  assign search_left = search_header ? head_words : tag_left;
+  assign segment = search_header ? head_beyond[SEGMENTS-1:0] : tag_segment;
 
   for (genvar round = 0; round < SEGMENTS; round++) begin : g_segment
     // rank of every set bit within the segment, by a prefix count over the lanes
@@ -551,6 +620,8 @@ module wde_ingress #(
   // lane's read count.
   logic [TAIL_ENTRIES-1:0]            tail_valid;
   logic [TAIL_ENTRIES-1:0]            tail_valid_after;
+  logic [TAIL_ENTRIES-1:0]            tail_kept;
+  logic [TAIL_ENTRIES-1:0]            allocate_ready;
   logic [TAIL_ENTRIES-1:0][2:0]       tail_lane;
   logic [TAIL_ENTRIES-1:0][3:0]       tail_sequence;
   logic [TAIL_ENTRIES-1:0][31:0]      tail_word;
@@ -563,25 +634,36 @@ module wde_ingress #(
   logic [LANES-1:0][TAIL_ENTRIES-1:0] drain_match;
   logic [TAIL_ENTRIES-1:0]            drained;
   logic [3:0]                         slot_room;
+  logic [3:0]                         slot_room_taken;
 
   always_comb begin
     logic [3:0] placed;
     placed = 4'd0;
-    allocate = '0;
+    allocate_ready = '0;
     for (int entry = 0; entry < TAIL_ENTRIES; entry++) begin
       if (!tail_valid[entry] && !placed[entry % 4]) begin
-        allocate[entry] = exponent_pop && slot_valid[entry % 4];
+        allocate_ready[entry] = slot_valid[entry % 4];
         placed[entry % 4] = 1'b1;
       end
     end
   end
 
+  assign allocate = exponent_pop ? allocate_ready : '0;
+
+  // words of the beat per lane, and the earlier words of the same lane for each slot
   always_comb begin
-    lane_added = '0;
+    logic [1:0] earlier;
     for (int slot = 0; slot < 4; slot++) begin
-      slot_sequence[slot] = write_sequence[slot_lane[slot]] + 4'(lane_added[slot_lane[slot]]);
-      if (slot_valid[slot]) begin
-        lane_added[slot_lane[slot]] = lane_added[slot_lane[slot]] + 3'd1;
+      earlier = 2'd0;
+      for (int prior = 0; prior < slot; prior++) begin
+        earlier = earlier + 2'(slot_valid[prior] && (slot_lane[prior] == slot_lane[slot]));
+      end
+      slot_sequence[slot] = write_sequence[slot_lane[slot]] + 4'(earlier);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_added[lane] = 3'd0;
+      for (int slot = 0; slot < 4; slot++) begin
+        lane_added[lane] = lane_added[lane] + 3'(slot_valid[slot] && (slot_lane[slot] == 3'(lane)));
       end
     end
   end
@@ -629,17 +711,21 @@ module wde_ingress #(
     end
   end
 
-  // A beat is taken when every slot has a free entry in the next cycle.
-  assign tail_valid_after = (tail_valid & ~drained) | allocate;
+  // A beat is taken when every slot has a free entry in the next cycle, with or without the
+  // words of an exponent beat popped in this cycle.
+  assign tail_kept = tail_valid & ~drained;
+  assign tail_valid_after = tail_kept | allocate;
 
   always_comb begin
     slot_room = 4'd0;
+    slot_room_taken = 4'd0;
     for (int entry = 0; entry < TAIL_ENTRIES; entry++) begin
-      slot_room[entry % 4] = slot_room[entry % 4] || !tail_valid_after[entry];
+      slot_room[entry % 4] = slot_room[entry % 4] || !tail_kept[entry];
+      slot_room_taken[entry % 4] = slot_room_taken[entry % 4] || !(tail_kept[entry] || allocate_ready[entry]);
     end
   end
 
-  assign tail_room = &slot_room;
+  assign tail_room = {&slot_room_taken, &slot_room};
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -116,20 +116,22 @@ module wde_sequencer #(
   logic       block_ready;
   logic       vector_ready;
   logic       credit_ready;
+  logic       advance_ready;
   logic       advance_next;
 
   assign block_ready = (queue_count != 2'd0) && (head.epoch == tables_epoch);
   assign vector_ready = vector_loaded && !act_release;
   assign credit_ready = outstanding_rows < 3'(ROW_CREDITS);
 
-  assign advance_next = block_ready
-                     && tables_valid
-                     && (&lane_ready)
-                     && vector_ready
-                     && (!fetch_low || raw_available)
-                     && (!row_start || credit_ready);
+  // Raw availability is the late input, so it joins last.
+  assign advance_ready = block_ready
+                      && tables_valid
+                      && (&lane_ready)
+                      && vector_ready
+                      && (!row_start || credit_ready);
 
-  assign raw_pop = advance_next && fetch_low;
+  assign advance_next = advance_ready && (!fetch_low || raw_available);
+  assign raw_pop = advance_ready && fetch_low && raw_available;
 
   // block queue
   always_ff @(posedge clk) begin
