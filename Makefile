@@ -17,7 +17,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 export THREADS
 
-.PHONY: all synth floorplan place synth-count check-floorplan check-floorplan-bad clean FORCE
+.PHONY: all synth floorplan place synth-count check-floorplan check-floorplan-bad ci clean FORCE
 
 all: place
 
@@ -68,14 +68,10 @@ check-floorplan: $(BUILD_DIR)/place.odb
 
 # The same check must reject a copy of the placed design with one activation bank turned to R180.
 check-floorplan-bad: $(BUILD_DIR)/place.odb
-	BUILD_DIR=$(BUILD_DIR) CHECK_DB=$< BAD_DB=$(BUILD_DIR)/rotated_macro.odb \
-	  $(OPENROAD) -no_init -exit flow/rotate_macro.tcl
-	@if BUILD_DIR=$(BUILD_DIR) CHECK_DB=$(BUILD_DIR)/rotated_macro.odb \
-	  $(OPENROAD) -no_init -exit flow/check_floorplan.tcl; then \
-	  echo "check-floorplan-bad: the rotated macro was not caught"; exit 1; \
-	else \
-	  echo "check-floorplan-bad: the rotated macro was caught"; \
-	fi
+	CHECK_DB=$< BAD_DB=$(BUILD_DIR)/rotated_macro.odb $(OPENROAD) -no_init -exit flow/rotate_macro.tcl
+	BUILD_DIR=$(BUILD_DIR) CHECK_DB=$(BUILD_DIR)/rotated_macro.odb \
+	  $(OPENROAD) -no_init -exit flow/check_floorplan.tcl | tee $(LOG_DIR)/check_floorplan_bad.log || true
+	grep -q "^FAIL macro_orientation" $(LOG_DIR)/check_floorplan_bad.log
 
 # cell counts at 6, 7 and 8 lanes
 LANE_COUNTS := 6 7 8
@@ -102,3 +98,7 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+# landing checks
+ci:
+	bash tests/ci.sh

@@ -1,12 +1,10 @@
-set clock_tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
-
 # clocks
 create_clock -name core_clk -period 1000 [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 5 [all_clocks]
 set_max_transition -clock_path 80 [all_clocks]
-if {$clock_tree_built} {
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
@@ -18,6 +16,7 @@ set_case_analysis 0 [get_ports scan_mode]
 # variation
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
+# The macros have a typical view only, so they take 10% each way.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 

@@ -225,24 +225,24 @@ Full scan uses the ASAP7 scan flip-flop. Sixteen chains of balanced length run o
 Floorplan
 ---------
 
-The core is a rectangle of about 2:1 with the weight port on the north edge, the activation port on the west edge, the result port on the east edge, and the ring, scan, clocks and resets on the south edge. The first floorplan is drawn on a core of 256 x 128 um, origin at the south-west corner.
+The core is a rectangle of about 2:1 with the weight port on the north edge, the activation port on the west edge, the result port on the east edge, and the ring, scan, clocks and resets on the south edge. It is 284 x 141.48 um (524 rows) inside a die with a 2.16 um margin, origin at the south-west corner of the core.
 
-===============  ==========  =========  =============================================================
-Region           x (um)      y (um)     Contents
-===============  ==========  =========  =============================================================
-Activation       0 to 95     0 to 84    banks 0 to 3 in two facing pairs, channels holding bank logic
-North-west       0 to 95     86 to 128  staging macros in a facing pair, ingress logic from x = 47
-Ring band        95 to 218   86 to 128  rings in four facing pairs, lanes 2p and 2p+1 in pair p's channel
-Lane strips      95 to 218   0 to 84    one 15.4 um strip a lane under its ring, table at the strip's top
-East column      218 to 256  0 to 128   reducer, result FIFO, result pins
-===============  ==========  =========  =============================================================
+===============  ==========  ============  =============================================================
+Region           x (um)      y (um)        Contents
+===============  ==========  ============  =============================================================
+Activation       0 to 95     0 to 84       banks 0 to 3 in two facing pairs, channels holding bank logic
+North-west       0 to 95     99.5 to 141   staging macros in a facing pair, ingress logic from x = 47
+Ring band        95 to 218   99.5 to 141   rings in four facing pairs, lanes 2p and 2p+1 in pair p's channel
+Lane strips      95 to 218   0 to 99.5     one 15.4 um strip a lane under its ring, table at the strip's top
+East column      218 to 284  0 to 141      reducer, result FIFO, result pins
+===============  ==========  ============  =============================================================
 
 Every macro pin is on M4 on one vertical edge, so macros stand in ``R0`` or ``MY`` with that edge towards their logic, with a 14 um channel on the pin edge (narrower rows get no taps). Signals route on M1 to M7, and M8 and M9 carry only power. The activation word and the raw bytes are registered once on their way to the far lanes.
 
 Sizes and margins
 -----------------
 
-About 10,000 flip-flops become scan flip-flops of 0.36 um2 and the other 40,000 cells average about 0.1 um2, so standard cells take about 8,000 um2. The macros take 10,325 um2. At the starting utilization of 56% the core is about 33,000 um2, near 256 x 128 um.
+The plan estimated 50,000 cells. The first synthesis gave 92,300 at eight lanes (11,100 flip-flops), and the first placements about 96,000 cells in 12,100 um2, because each lane with its FP32 adder and multiplier takes about 7,800 cells, the ingress 15,900 and the reducer 8,900. With the macros' 10,325 um2, the starting utilization of 56% gives a core of 40,100 um2, so the outline is 284 x 141.48 um. The macros keep the distances of the first floorplan (drawn on 256 x 128 um) from the west and north edges, and the added room lies under the ring band and in the east column.
 
 At the slow corner a 1,000 ps cycle leaves about 800 ps of logic after 30 ps of uncertainty, the 5% derate, skew and the flip-flop's own delay. A macro read uses about 270 ps of it. The exponent loop is budgeted at 250 ps for the window select, 150 ps for the compare, 100 ps for the one-hot pick and 100 ps for the bit-buffer shift.
 

@@ -14,10 +14,13 @@ read_constraints $::env(SDC_FILE)
 insert_scan_flops $build_dir/synchronizers.txt
 
 # outline
-# The core is 256 x 128 um, twice as wide as tall, inside a die with a 2.16 um margin (8 rows) for the pins.
+# The core is 284 x 141.48 um (524 rows), twice as wide as tall, inside a die with a 2.16 um margin (8 rows)
+# for the pins. It gives the 56% starting utilization for the measured 12,100 um2 of cells and 10,325 um2 of
+# macros. The macros keep their distances from the west and north edges, so the added room lies under the
+# ring band and in the east column.
 set margin 2.16
-set core_width 256.0
-set core_height 128.0
+set core_width 284.0
+set core_height 141.48
 initialize_floorplan -site $site \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
   -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
@@ -41,12 +44,12 @@ foreach inst [$block getInsts] {
 }
 set lanes [llength $macros(fakeram7_256x32)]
 foreach {master count} [list fakeram_256x128 4 fakeram_256x64 2 fakeram7_256x32 $lanes fakeram7_64x21 $lanes] {
-  set sorted {}
-  foreach entry [lsort -integer -index 0 $macros($master)] { lappend sorted [lindex $entry 1] }
-  if {[llength $sorted] != $count || [llength [lsort -unique [lsearch -all -inline -index 0 -subindices $macros($master) *]]] != $count} {
+  set entries [lsort -integer -index 0 $macros($master)]
+  set indices [lsort -unique -integer [lmap entry $entries {lindex $entry 0}]]
+  if {[llength $entries] != $count || [llength $indices] != $count} {
     error "floorplan: expected $count $master with distinct indices"
   }
-  set macros($master) $sorted
+  set macros($master) [lmap entry $entries {lindex $entry 1}]
 }
 
 proc size_of {master} {
@@ -65,6 +68,10 @@ proc put {inst x y orientation} {
 # A pair of macros faces across a 14 um channel, enough for the rows to take taps.
 set channel 14.0
 
+# North macros stand one M4 track below the core top, because place_macro snaps their pins to the tracks and
+# can push them out of the core.
+set north_edge [expr {$core_height - 0.048}]
+
 # activation banks in two facing pairs from the west edge
 lassign [size_of fakeram_256x128] bank_width bank_height
 set x 0.0
@@ -77,8 +84,8 @@ foreach {west east} $macros(fakeram_256x128) {
 # staging pair in the north-west corner
 lassign [size_of fakeram_256x64] staging_width staging_height
 lassign $macros(fakeram_256x64) west east
-put $west 0.0 [expr {$core_height - $staging_height}] MY
-put $east [expr {$staging_width + $channel}] [expr {$core_height - $staging_height}] R0
+put $west 0.0 [expr {$north_edge - $staging_height}] MY
+put $east [expr {$staging_width + $channel}] [expr {$north_edge - $staging_height}] R0
 
 # exponent rings in facing pairs along the north edge, from x = 95 um
 # Lanes 2p and 2p+1 share the channel of pair p, and each lane owns a strip of half a pair's width below it.
@@ -89,9 +96,9 @@ set strip_width [expr {$pair_width / 2}]
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set pair_x [expr {$lane_origin + ($lane / 2) * $pair_width}]
   if {$lane % 2 == 0} {
-    put [lindex $macros(fakeram7_256x32) $lane] $pair_x [expr {$core_height - $ring_height}] MY
+    put [lindex $macros(fakeram7_256x32) $lane] $pair_x [expr {$north_edge - $ring_height}] MY
   } else {
-    put [lindex $macros(fakeram7_256x32) $lane] [expr {$pair_x + $ring_width + $channel}] [expr {$core_height - $ring_height}] R0
+    put [lindex $macros(fakeram7_256x32) $lane] [expr {$pair_x + $ring_width + $channel}] [expr {$north_edge - $ring_height}] R0
   }
 }
 

@@ -14,19 +14,24 @@ set_dont_use $dont_use_cells
 
 set port_buffer [lindex $small_buffer 0]
 
-proc buffer_port {port} {
+proc buffer_port {port {buffer ""}} {
   global port_buffer
+  if {$buffer eq ""} { set buffer $port_buffer }
   set block [ord::get_db_block]
   set box [[$block findBTerm $port] getBBox]
   set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
   set stem [regsub -all {\[(\d+)\]} $port {_\1}]
-  insert_buffer -buffer_cell $port_buffer -net $port -location [list $x $y] -buffer_name ${stem}_buffer -net_name ${stem}_buffered
+  insert_buffer -buffer_cell $buffer -net $port -location [list $x $y] -buffer_name ${stem}_buffer -net_name ${stem}_buffered
 }
 
 # port buffers
 # buffer_ports leaves out the ports under case analysis, so those get theirs one at a time.
-buffer_ports -inputs -outputs -buffer_cell $port_buffer
+buffer_ports -inputs -buffer_cell $port_buffer
+
+# A BUFx2 into the 10 fF port load gives about 170 ps of slew at the slow corner, over the 160 ps limit, so
+# outputs get a BUFx4.
+buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_L
 foreach port {scan_en scan_mode} { buffer_port $port }
 repair_tie_fanout -separation 0 [get_lib_pins */[lindex $tie_low 0]/[lindex $tie_low 1]]
 repair_tie_fanout -separation 0 [get_lib_pins */[lindex $tie_high 0]/[lindex $tie_high 1]]
@@ -40,7 +45,7 @@ write_db $build_dir/global.odb
 stitch_scan_chains $build_dir/synchronizers.txt
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   buffer_port scan_in\[$chain\]
-  buffer_port scan_out\[$chain\]
+  buffer_port scan_out\[$chain\] BUFx4_ASAP7_75t_L
 }
 check_constraints
 
@@ -50,7 +55,7 @@ check_constraints
 set test_ports [get_ports {scan_en scan_mode}]
 unset_case_analysis $test_ports
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $test_ports
 write_db $build_dir/resized.odb
 
@@ -59,6 +64,28 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
+
+# setup repair
+# The few paths left after the RTL fixes run from the lanes' ready logic into the advance decision, across the
+# core. Sizing and a few threshold swaps close most of them, and the tree stage repairs again with real clocks.
+repair_timing -setup -repair_tns 100 -max_passes 10
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# supply pins of the new buffers
+# check_power_grid judges the grid's shapes only, so every cell's own supply pins are checked here as well.
+global_connect
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach pin {VDD VSS} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 3 "[$inst getName] has no $pin connection"
+    }
+  }
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 # reports at the slow corner
 set summary [open $report_dir/place_summary.txt w]

@@ -5,5 +5,8 @@ set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128"} { lappend banks [$inst getName] }
 }
-[$block findInst [lindex [lsort $banks] 0]] setOrient R180
+set bank [$block findInst [lindex [lsort $banks] 0]]
+$bank setPlacementStatus PLACED
+$bank setOrient R180
+$bank setPlacementStatus FIRM
 write_db $::env(BAD_DB)

@@ -45,7 +45,7 @@ opt
 setundef -zero
 
 # delay-oriented mapping
-set period [expr {[info exists ::env(PERIOD_PS)] ? $::env(PERIOD_PS) : 1000}]
+set period 1000
 set constraints $out_dir/abc.constr
 set handle [open $constraints w]
 puts $handle "set_driving_cell BUFx2_ASAP7_75t_L"
@@ -74,6 +74,7 @@ foreach scope [tee -q -s result.string select -list t:\$scopeinfo] {
 }
 close $handle
 delete t:\$scopeinfo
+opt_clean -purge
 
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf {*}$small_buffer
