@@ -17,7 +17,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 export THREADS
 
-.PHONY: all synth floorplan place synth-count check-floorplan check-floorplan-bad ci clean FORCE
+.PHONY: all synth floorplan place synth-count check-floorplan check-floorplan-bad ci picture clean FORCE
 
 all: place
 
@@ -102,3 +102,9 @@ FORCE:
 # landing checks
 ci:
 	bash tests/ci.sh
+
+# layout picture for the README, generated from the placed database by flow/layout_picture.py
+picture: $(BUILD_DIR)/place.odb
+	printf 'read_db %s\nwrite_def %s\n' $< $(BUILD_DIR)/place.def > $(BUILD_DIR)/write_def.tcl
+	$(OPENROAD) -no_init -exit $(BUILD_DIR)/write_def.tcl > $(LOG_DIR)/picture.log 2>&1
+	$${PYTHON_EXE:-python3} flow/layout_picture.py $(BUILD_DIR)/place.def runs/layout.png

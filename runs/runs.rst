@@ -1,0 +1,62 @@
+Runs
+====
+
+Each run is named in the table and, where it decided something, has its own record in this folder. Times are wall-clock on the project's 15-core machine. All timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps of setup uncertainty, with ideal clocks before the tree. No run has reached the clock tree, so hold, overflow and DRC are not measured yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Cells
+   * - ``lanes`` (``lanes.rst``)
+     - synthesis at 6, 7, 8 lanes
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 18,080 / 19,657 / 20,949 with macros
+     - 74,966 / 84,879 / 92,315
+   * - ``place-1`` (``place-1.rst``)
+     - detailed placement, 256 x 128 um
+     - -260.4
+     - -32,206
+     - not run
+     - not run
+     - not run
+     - 11,901
+     - 93,878
+   * - ``place-2`` (``place-2.rst``)
+     - detailed placement, 256 x 128 um
+     - -170.2
+     - -16,644
+     - not run
+     - not run
+     - not run
+     - 12,116
+     - 96,028
+   * - ``place-3`` (``place-3.rst``)
+     - detailed placement, 256 x 128 um
+     - -79.2
+     - -3,879
+     - not run
+     - not run
+     - not run
+     - 12,204
+     - 96,768
+   * - ``place-4`` (``place-4.rst``)
+     - detailed placement and setup repair, 284 x 141.48 um
+     - -3.0
+     - -16.7
+     - not run
+     - not run
+     - not run
+     - 12,191
+     - 96,661
