@@ -6,7 +6,7 @@ Parnassus-WDE is the weight-decompression GEMV front end of an LLM decode accele
 
 The placed design of run place-4 (`make picture`): macros in blue, cells in black, soft blockages at the channel mouths in yellow.
 
-Stepping A is not signed off. The full-size RTL with all 22 macros passes its bench, mutants and coverage, and the design is placed on its floorplan at 1.0 GHz (run place-4). Clock tree, routing, GDS and the whole `signoff` run are still open, and stepping B has not started. Every open item stands in `signoff/pending`. The figures below come from commit COMMIT_ID and the runs named in `runs/runs.rst`.
+Stepping A is not signed off. The full-size RTL with all 22 macros passes its bench, mutants and coverage, and the design is placed on its floorplan at 1.0 GHz (run place-4). Clock tree, routing, GDS and the whole `signoff` run are still open, and stepping B has not started. Every open item stands in `signoff/pending`. The figures below come from commit c72c399 and the runs named in `runs/runs.rst`.
 
 ## Targets
 
