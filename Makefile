@@ -1,6 +1,10 @@
 DESIGN := wde
 LANES ?= 8
 THREADS ?= 4
+
+# Floorplan, placement and the later stages repeat exactly only at a fixed thread count.
+PLACE_THREADS := 6
+BACKEND_THREADS := 8
 PLACE_DENSITY ?= 0.60
 
 YOSYS ?= yosys
@@ -17,7 +21,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 export THREADS
 
-.PHONY: all synth floorplan place synth-count check-floorplan check-floorplan-bad ci picture clean FORCE
+.PHONY: all synth floorplan place synth-count check-floorplan check-floorplan-bad ci picture clean feed-points signoff FORCE
 
 all: place
 
@@ -55,12 +59,12 @@ $(BUILD_DIR)/synth.v: FORCE
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v FORCE
 	$(call stage,floorplan,$< $(BUILD_DIR)/synchronizers.txt flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl \
 	  $(FLOW_COMMON) $(SDC_FILE),,\
-	  BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(SDC_FILE) $(OPENROAD) -no_init -exit flow/floorplan.tcl)
+	  THREADS=$(PLACE_THREADS) BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(SDC_FILE) $(OPENROAD) -no_init -exit flow/floorplan.tcl)
 
 # global placement, scan stitching, repair and detailed placement
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/floorplan.odb FORCE
 	$(call stage,place,$< flow/place.tcl flow/scan.tcl $(FLOW_COMMON) $(SDC_FILE),PLACE_DENSITY=$(PLACE_DENSITY),\
-	  BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(SDC_FILE) PLACE_DENSITY=$(PLACE_DENSITY) $(OPENROAD) -no_init -exit flow/place.tcl)
+	  THREADS=$(PLACE_THREADS) BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(SDC_FILE) PLACE_DENSITY=$(PLACE_DENSITY) $(OPENROAD) -no_init -exit flow/place.tcl)
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(BUILD_DIR)/place.odb
@@ -99,6 +103,8 @@ clean:
 
 FORCE:
 
+include flow/backend.mk
+
 # landing checks
 ci:
 	bash tests/ci.sh
@@ -108,3 +114,12 @@ picture: $(BUILD_DIR)/place.odb
 	printf 'read_db %s\nwrite_def %s\n' $< $(BUILD_DIR)/place.def > $(BUILD_DIR)/write_def.tcl
 	$(OPENROAD) -no_init -exit $(BUILD_DIR)/write_def.tcl > $(LOG_DIR)/picture.log 2>&1
 	$${PYTHON_EXE:-python3} flow/layout_picture.py $(BUILD_DIR)/place.def runs/layout.png
+
+# micro-bump feed points for the drop analysis, from the power grid of the floorplan
+feed-points: $(BUILD_DIR)/floorplan.odb
+	FEED_DB=$< $(OPENROAD) -no_init -exit flow/feed_points.tcl > $(LOG_DIR)/feed_points.log
+	sed -n '/^# generated/,$$p' $(LOG_DIR)/feed_points.log > signoff/wde.power.toml
+
+# the whole sign-off on the final layout: the installed command, then the project's own checks
+signoff: $(BUILD_DIR)/final.gds
+	bash flow/signoff.sh

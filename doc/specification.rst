@@ -225,7 +225,7 @@ Full scan uses the ASAP7 scan flip-flop. Sixteen chains of balanced length run o
 Floorplan
 ---------
 
-The core is a rectangle of about 2:1 with the weight port on the north edge, the activation port on the west edge, the result port on the east edge, and the ring, scan, clocks and resets on the south edge. It is 284 x 141.48 um (524 rows) inside a die with a 2.16 um margin, origin at the south-west corner of the core.
+The core is a rectangle of about 2:1 with the weight port on the north edge, the activation port on the west edge, the result port on the east edge, and the ring, scan, clocks and resets on the south edge. It is 284 x 141.48 um (524 rows) inside a die of 288.32 x 145.8 um (a 2.16 um margin), origin at the south-west corner of the core. This outline is fixed at RTL freeze. It was measured on the first full pass, whose placement reached 56.5% utilization on it with the frozen RTL.
 
 ===============  ==========  ============  =============================================================
 Region           x (um)      y (um)        Contents
@@ -247,3 +247,30 @@ The plan estimated 50,000 cells. The first synthesis gave 92,300 at eight lanes 
 At the slow corner a 1,000 ps cycle leaves about 800 ps of logic after 30 ps of uncertainty, the 5% derate, skew and the flip-flop's own delay. A macro read uses about 270 ps of it. The exponent loop is budgeted at 250 ps for the window select, 150 ps for the compare, 100 ps for the one-hot pick and 100 ps for the bit-buffer shift.
 
 Every macro input has 50 ps of hold, 55 ps with the 10% derate for a typical-only view. The macro clock pins are therefore hung on the tree about 60 ps ahead of the launching registers, and the rest is fixed with delay cells.
+
+Guard bands of stepping A
+-------------------------
+
+Stepping A signs off with 5 ps of hold uncertainty and a 160 ps slew limit, and stepping B with 10 ps and 110 ps on the same routed database, disturbing at most 4% of the instances. The flow of stepping A therefore repairs past its own limits, so that B finds little to change:
+
+===================  ===========  =============================================================================
+Repair               Flow target  Reason
+===================  ===========  =============================================================================
+Hold                 +10 ps       covers B's extra 5 ps of uncertainty with 5 ps left for routing and extraction
+Signal slew          about 99 ps  ``repair_design -slew_margin 38`` on 160 ps, under B's 110 ps with 10% to spare
+Capacitance          10% margin   keeps the drivers that the slew repair chose
+Clock slew           about 60 ps  the tree is built to 60 ps at the slow corner against the 80 ps limit
+===================  ===========  =============================================================================
+
+Without these, about a third of A's repaired hold endpoints and about 2% of its nets would need B's attention. The routed database of A is measured for the hold endpoints within 5 ps of failure and the signal nets over 110 ps (``make guard-bands``), and the counts are recorded in ``runs/``.
+
+Power feed
+----------
+
+Each rail is fed from micro-bump sites on a 50 um grid, the ground columns halfway between the supply columns. A site is modelled as four feed points along the M9 strap under its 16 um pad. This is an assumption until the chip's bump map is known. The points are generated from the floorplan database into ``signoff/wde.power.toml`` (``make feed-points``). Static IR drop is analyzed at the slow corner with the macro powers of the limits file, against 2% a rail.
+
+RTL freeze
+----------
+
+The RTL is frozen from the first full pass on, with the outline above. A later RTL change needs a reason from a report, a review or a failing test, and is recorded in ``runs/``.
+

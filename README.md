@@ -63,7 +63,7 @@ The project needs the `signoff` command installed on the machine (`signoff help`
 | `make synth-count` | synthesis at 6, 7 and 8 lanes, counts in `runs/lanes.txt` |
 | `python3 model/make_cases.py` | rewrites `tests/cases/` |
 
-Each stage reruns only when the content of its inputs changes. `THREADS` (default 4) pins the thread count, so a run repeats exactly.
+Each stage reruns only when the content of its inputs changes. Floorplan and placement run on 6 threads and the later stages on 8, fixed in the Makefile, so a run repeats exactly. `THREADS` (default 4) sets the other stages and the sign-off run.
 
 The design is one flat level, so flat timing across a hierarchy and the `levels` check have nothing to judge.
 
