@@ -123,3 +123,55 @@ feed-points: $(BUILD_DIR)/floorplan.odb
 # the whole sign-off on the final layout: the installed command, then the project's own checks
 signoff: $(BUILD_DIR)/final.gds
 	bash flow/signoff.sh
+
+# own sign-off measurements on the final layout
+.PHONY: clock-slew clock-slew-bad cell-mix cell-mix-bad guard-bands guard-bands-bad scan-shift scan-shift-bad four-state four-state-bad
+SIGNOFF_REPORTS := $(BUILD_DIR)/reports/signoff
+
+clock-slew: $(BUILD_DIR)/final.odb
+	CHECK_DB=$< CHECK_SPEF=$(BUILD_DIR)/final.spef REPORT_DIR=$(SIGNOFF_REPORTS) flow/clock_slew.sh
+
+# The same check must reject a copy of the final layout with its most loaded clock buffer swapped to BUFx2.
+clock-slew-bad: $(BUILD_DIR)/final.odb
+	@mkdir -p $(LOG_DIR)
+	CHECK_DB=$< BAD_DB=$(BUILD_DIR)/clock_slew_bad.odb $(OPENROAD) -no_init -threads 1 -exit flow/clock_slew_bad.tcl
+	CHECK_DB=$(BUILD_DIR)/clock_slew_bad.odb CHECK_SPEF=$(BUILD_DIR)/final.spef REPORT_DIR=$(SIGNOFF_REPORTS)/clock_slew_bad \
+	  flow/clock_slew.sh | tee $(LOG_DIR)/clock_slew_bad.log || true
+	grep -Eq "^clock_slew FAIL [a-z]+ [a-z]+: .*, [1-9][0-9]* over 80 ps" $(LOG_DIR)/clock_slew_bad.log
+
+cell-mix: $(BUILD_DIR)/final.odb
+	@mkdir -p $(SIGNOFF_REPORTS)
+	CHECK_DB=$< CHECK_REPORT=$(SIGNOFF_REPORTS)/cell_mix.txt $(OPENROAD) -no_init -threads 1 -exit flow/cell_mix.tcl
+
+# The same check must reject a copy with a third of the standard cells swapped to SLVT.
+cell-mix-bad: $(BUILD_DIR)/final.odb
+	@mkdir -p $(LOG_DIR) $(SIGNOFF_REPORTS)
+	CHECK_DB=$< BAD_DB=$(BUILD_DIR)/cell_mix_bad.odb $(OPENROAD) -no_init -threads 1 -exit flow/cell_mix_bad.tcl
+	CHECK_DB=$(BUILD_DIR)/cell_mix_bad.odb CHECK_REPORT=$(SIGNOFF_REPORTS)/cell_mix_bad.txt \
+	  $(OPENROAD) -no_init -threads 1 -exit flow/cell_mix.tcl | tee $(LOG_DIR)/cell_mix_bad.log || true
+	grep -q "^cell_mix FAIL: .*SLVT share .* over 28%" $(LOG_DIR)/cell_mix_bad.log
+
+guard-bands: $(BUILD_DIR)/final.odb
+	CHECK_DB=$< CHECK_SPEF=$(BUILD_DIR)/final.spef REPORT_DIR=$(SIGNOFF_REPORTS) flow/guard_bands.sh
+
+# The measurement must refuse parasitics that lack half of the nets.
+guard-bands-bad: $(BUILD_DIR)/final.odb
+	@mkdir -p $(LOG_DIR)
+	awk -v total=$$(grep -c '^\*D_NET' $(BUILD_DIR)/final.spef) '/^\*D_NET/ { if (++nets > total / 2) exit } { print }' \
+	  $(BUILD_DIR)/final.spef > $(BUILD_DIR)/guard_bands_bad.spef
+	CHECK_DB=$< CHECK_SPEF=$(BUILD_DIR)/guard_bands_bad.spef REPORT_DIR=$(SIGNOFF_REPORTS)/guard_bands_bad \
+	  flow/guard_bands.sh | tee $(LOG_DIR)/guard_bands_bad.log || true
+	grep -q "^guard_bands FAIL func slow: .*nets with loads have no parasitics" $(LOG_DIR)/guard_bands_bad.log
+
+# scan shift through every chain and the four-state reset check, on the final netlist
+scan-shift: $(BUILD_DIR)/final.odb
+	$(PYTHON) tests/scan/scan_shift.py --netlist $(BUILD_DIR)/final.v --out $(BUILD_DIR)/scan_shift
+
+scan-shift-bad: $(BUILD_DIR)/final.odb
+	$(PYTHON) tests/scan/scan_shift.py --netlist $(BUILD_DIR)/final.v --out $(BUILD_DIR)/scan_shift_bad --bad
+
+four-state: $(BUILD_DIR)/final.odb
+	$(PYTHON) tests/four_state/four_state.py --netlist $(BUILD_DIR)/final.v --out $(BUILD_DIR)/four_state
+
+four-state-bad: $(BUILD_DIR)/final.odb
+	$(PYTHON) tests/four_state/four_state.py --netlist $(BUILD_DIR)/final.v --out $(BUILD_DIR)/four_state_bad --bad

@@ -83,3 +83,20 @@ The plan was reviewed against the requirements by reading, in two rounds, before
      - serious
      - Eight lanes are kept, since only eight meet the locked 1,040-cycle row time. Six and seven are synthesized for the record.
      - ``runs/lanes.txt``, ``test=workload``
+
+Faults found after the reviews
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1. Both resets from power-up at their minimum lengths: the core reset ends after 16 ns, before the ring reset has reached the core side of the control mailbox (about 33 ns), so the receiver loads an unknown control word and ``w_ready`` and ``a_ready`` are unknown from 21 to 78 ns in the four-state simulation of the placed netlist.
+     - serious
+     - The specification requires a core reset of at least 48 cycles when both resets start together at power-up. No core-side logic can tell a ring node in reset from one that is running before the ring reset arrives, so the length is the fix.
+     - ``tests/four_state`` (order ``together``), the bench's power-up sequence
+

@@ -205,7 +205,7 @@ Each reset input is synchronized in its own domain by three plain flip-flops, on
 
 **Ring reset alone.** ``ring_rst_n`` low for at least 4 ``ring_clk`` cycles. It drops any partial frame, returns every ring register to its reset value, and restarts the crossing. ``ring_out_valid`` is low during the reset and in the cycle after it. The core's copy of the control register takes the reset value within 200 ns, so the core then stops taking beats (``enable`` is 0). The core pipeline and its data are not affected.
 
-**Both together.** Each must meet its own length. The order of release is free.
+**Both together.** Each must meet its own length. At power-up, when both resets start together, the core reset must last at least 48 ``core_clk`` cycles, because the core side of the mailboxes is cleared by the ring reset, which takes up to three ``ring_clk`` cycles and two ``core_clk`` cycles to arrive there. A core reset released earlier finds the mailbox receiver in an unknown state and can load an unknown control word, so ``w_ready`` and ``a_ready`` can rise. The order of release is free.
 
 Crossings
 ---------

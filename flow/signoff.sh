@@ -4,7 +4,6 @@ set -o pipefail
 
 build=build/wde
 threads=${THREADS:-4}
-python=${PYTHON:-python3}
 mkdir -p $build/logs
 failed=()
 
@@ -23,12 +22,18 @@ step() {
 # installed sign-off
 step signoff signoff run signoff/wde.toml -j $threads
 
-# own checks
-step scan_shift $python tests/scan/scan_shift.py --netlist $build/final.v --out $build/scan_shift
-step four_state $python tests/four_state/four_state.py --netlist $build/final.v --out $build/four_state
-step clock_slew bash flow/clock_slew.sh
-step cell_mix bash flow/cell_mix.sh
-step guard_bands bash flow/guard_bands.sh
+# own checks, each followed by its run on a broken copy, which must be rejected
+make=(make --no-print-directory)
+step scan_shift "${make[@]}" scan-shift
+step scan_shift_bad "${make[@]}" scan-shift-bad
+step four_state "${make[@]}" four-state
+step four_state_bad "${make[@]}" four-state-bad
+step clock_slew "${make[@]}" clock-slew
+step clock_slew_bad "${make[@]}" clock-slew-bad
+step cell_mix "${make[@]}" cell-mix
+step cell_mix_bad "${make[@]}" cell-mix-bad
+step guard_bands "${make[@]}" guard-bands
+step guard_bands_bad "${make[@]}" guard-bands-bad
 
 if [ ${#failed[@]} -gt 0 ]; then
   echo "make signoff: failed: ${failed[*]}"

@@ -610,8 +610,8 @@ module wde_tb;
     // both resets at their minimum lengths from power-up
     core_assert_time = 0.0;
     ring_assert_time = 0.0;
-    core_reset_release(16);
     ring_reset_release(4);
+    core_reset_release(48);
     repeat (6) @(posedge ring_clk);
     powered = 1'b1;
 
