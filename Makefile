@@ -125,7 +125,7 @@ signoff: $(BUILD_DIR)/final.gds
 	bash flow/signoff.sh
 
 # own sign-off measurements on the final layout
-.PHONY: clock-slew clock-slew-bad cell-mix cell-mix-bad guard-bands guard-bands-bad scan-shift scan-shift-bad four-state four-state-bad
+.PHONY: views clock-slew clock-slew-bad cell-mix cell-mix-bad guard-bands guard-bands-bad scan-shift scan-shift-bad four-state four-state-bad
 SIGNOFF_REPORTS := $(BUILD_DIR)/reports/signoff
 
 clock-slew: $(BUILD_DIR)/final.odb
@@ -175,3 +175,11 @@ four-state: $(BUILD_DIR)/final.odb
 
 four-state-bad: $(BUILD_DIR)/final.odb
 	$(PYTHON) tests/four_state/four_state.py --netlist $(BUILD_DIR)/final.v --out $(BUILD_DIR)/four_state_bad --bad
+
+# hand-off views: Liberty at each corner, abstract LEF, netlist, parasitics, GDS and constraints
+views: $(BUILD_DIR)/final.gds
+	for corner in slow typical fast; do \
+	  VIEW_CORNER=$$corner THREADS=$(THREADS) BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(SDC_FILE) \
+	    $(OPENROAD) -no_init -exit flow/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	ls $(BUILD_DIR)/views
