@@ -109,11 +109,9 @@ include flow/backend.mk
 ci:
 	bash tests/ci.sh
 
-# layout picture for the README, generated from the placed database by flow/layout_picture.py
-picture: $(BUILD_DIR)/place.odb
-	printf 'read_db %s\nwrite_def %s\n' $< $(BUILD_DIR)/place.def > $(BUILD_DIR)/write_def.tcl
-	$(OPENROAD) -no_init -exit $(BUILD_DIR)/write_def.tcl > $(LOG_DIR)/picture.log 2>&1
-	$${PYTHON_EXE:-python3} flow/layout_picture.py $(BUILD_DIR)/place.def runs/layout.png
+# layout picture for the README, generated from the final DEF by flow/layout_picture.py
+picture: $(BUILD_DIR)/final.odb
+	$${PYTHON_EXE:-python3} flow/layout_picture.py $(BUILD_DIR)/final.def runs/layout.png
 
 # micro-bump feed points for the drop analysis, from the power grid of the floorplan
 feed-points: $(BUILD_DIR)/floorplan.odb

@@ -1,10 +1,11 @@
 PYTHON_EXE ?= python3
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: cts route final gds
+.PHONY: cts route eco final gds
 
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/eco.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
@@ -18,8 +19,17 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb FORCE
 	$(call stage,route,$< flow/route.tcl $(FLOW_COMMON) $(SDC_FILE),,\
 	  THREADS=$(BACKEND_THREADS) BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(SDC_FILE) $(OPENROAD) -no_init -exit flow/route.tcl)
 
+# hold buffers for the endpoints of both modes that extraction leaves within 5 ps, and the route around them
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb FORCE
+	$(call stage,eco,$< flow/extract.tcl flow/eco.tcl $(FLOW_COMMON) $(SDC_FILE) constraints/wde_shift.sdc,,\
+	  { EXTRACT_DB=$< EXTRACT_SPEF=$(BUILD_DIR)/eco_input.spef $(OPENROAD) -no_init -exit flow/extract.tcl && \
+	  ECO_MODE=func THREADS=$(BACKEND_THREADS) BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(SDC_FILE) \
+	    $(OPENROAD) -no_init -exit flow/eco.tcl && \
+	  ECO_MODE=shift THREADS=$(BACKEND_THREADS) BUILD_DIR=$(BUILD_DIR) SDC_FILE=constraints/wde_shift.sdc \
+	    $(OPENROAD) -no_init -exit flow/eco.tcl; })
+
 # final database, DEF, netlist, parasitics and timing
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/route.odb FORCE
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco.odb FORCE
 	$(call stage,final,$< flow/finish.tcl $(FLOW_COMMON) $(SDC_FILE),,\
 	  THREADS=$(BACKEND_THREADS) BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(SDC_FILE) $(OPENROAD) -no_init -exit flow/finish.tcl)
 

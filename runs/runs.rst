@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run is named in the table and, where it decided something, has its own record in this folder. Times are wall-clock on the project's 15-core machine. All timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps of setup uncertainty, with ideal clocks before the tree. No run has reached the clock tree, so hold, overflow and DRC are not measured yet.
+Each run is named in the table and, where it decided something, has its own record in this folder. Times are wall-clock on the project's 15-core machine. All timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps of setup uncertainty, with ideal clocks before the tree. Hold is at the fast corner, with 5 ps of uncertainty. Figures of a stage ahead of routing rest on estimated parasitics (placement, or global route) and only steer the next stage.
 
 .. list-table::
    :header-rows: 1
@@ -60,3 +60,31 @@ Each run is named in the table and, where it decided something, has its own reco
      - not run
      - 12,191
      - 96,661
+   * - ``cts-1`` (``cts-1.rst``)
+     - clock trees, macro clock taps, setup and hold repair (placement parasitics)
+     - -11.0
+     - -11.9
+     - +7.7
+     - not run
+     - not run
+     - 13,178 (with taps)
+     - 103,905 (legalized cells)
+   * - ``route-1`` (``route-1.rst``)
+     - global route with repair, detailed route (global-route parasitics, then extracted)
+     - -1.1 at global route, +6.2 extracted
+     - -1.7 at global route, 0 extracted
+     - +7.8 at global route, -0.6 extracted (3 endpoints)
+     - 0
+     - 0 router violations
+     - 13,125
+     - 105,034
+   * - ``signoff-1`` (``signoff-1.rst``)
+     - whole sign-off run on route-1
+     - +6.2
+     - 0
+     - -0.6 func, -87.8 shift (scan and reset inputs)
+     - 0
+     - 0 (drc passes)
+     - 13,125
+     - 105,034
+

@@ -1,0 +1,128 @@
+set flow_dir [file dirname [info script]]
+set build_dir $::env(BUILD_DIR)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+source $flow_dir/setup.tcl
+
+# The functional mode's endpoints are mended first, and those of the shift mode in a second session on its
+# result, since the two modes' constraints can't be loaded together.
+set mode $::env(ECO_MODE)
+read_db $build_dir/[expr {$mode eq "func" ? "route.odb" : "eco_func.odb"}]
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach corner $flow_corners {
+  read_spef -corner $corner $build_dir/eco_input.spef
+}
+
+# In the functional mode the scan enable is left free, so that the shift paths into the scan inputs are judged
+# with the capture paths.
+if {$mode eq "func"} { unset_case_analysis [get_ports scan_en] }
+
+set summary [open $report_dir/eco_summary_$mode.txt w]
+proc record {label} {
+  global summary
+  set line [format "%-8s setup wns %7.1f ps, hold wns %7.1f ps, hold endpoints below 0 %d" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::endpoint_violation_count min]]
+  puts $summary $line
+  flush $summary
+  puts $line
+}
+record "$mode"
+
+# hold endpoints under the margin
+# The route stage repaired hold on global-route parasitics in the functional mode, and extraction moves a few
+# endpoints by a few ps. The shift mode's inputs (scan inputs and reset pins) meet a clock tree of about 300 ps
+# with no input delay, so they need up to about 100 ps. Each endpoint within 5 ps of failure gets a chain of
+# buffers in front of its pin, one buffer at a time, until its slack clears the margin.
+set hold_margin 5.0
+set endpoints {}
+foreach pin [sta::endpoints] {
+  set slack [get_property $pin slack_min]
+  if {$slack >= $hold_margin} continue
+  lappend endpoints [list $pin $slack]
+}
+puts $summary "hold endpoints below $hold_margin ps: [llength $endpoints]"
+puts $summary [format "  %-60s %8s %8s %7s" endpoint before after buffers]
+
+# The global router follows every edit of this session, and draws the changed nets again at its end.
+remove_fillers
+global_route -start_incremental
+
+set new_cells {}
+set changed_nets {}
+set index 0
+foreach endpoint [lsort -real -index 1 $endpoints] {
+  lassign $endpoint pin before
+  set name [get_full_name $pin]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+    puts $summary [format "  %-60s %8.1f skipped, not a signal input pin" $name $before]
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set buffers 0
+  set slack $before
+  while {$slack < $hold_margin && $buffers < 16} {
+    lappend changed_nets [$iterm getNet]
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_hold_${mode}_$index -net_name eco_hold_net_${mode}_$index]]
+    lappend new_cells $buffer
+    lappend changed_nets [[$buffer findITerm Y] getNet]
+    incr index
+    incr buffers
+    set slack [get_property $pin slack_min]
+  }
+  puts $summary [format "  %-60s %8.1f %8.1f %7d" $name $before $slack $buffers]
+}
+record "buffered"
+
+# Only the new cells move in legalization.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} { $inst setPlacementStatus LOCKED }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+check_placement -verbose
+
+# The split nets lose their old wires, so that the router draws them afresh.
+foreach net [lsort -unique $changed_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+
+if {$mode eq "func"} {
+  close $summary
+  write_db $build_dir/eco_func.odb
+  exit
+}
+set fill_cells {}
+foreach flavour $vt_flavours {
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${size}_ASAP7_75t_$vt_tag($flavour)
+  }
+}
+filler_placement $fill_cells
+global_connect
+
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+set violations 0
+if {[file exists $report_dir/eco_drc.rpt]} {
+  set handle [open $report_dir/eco_drc.rpt r]
+  foreach line [split [read $handle] \n] {
+    if {[string match "violation type:*" [string trim $line]]} { incr violations }
+  }
+  close $handle
+}
+set eco_buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] eco_hold_*]]
+puts $summary "eco buffers $eco_buffers in both modes, detailed route violations $violations"
+close $summary
+
+write_db $build_dir/eco.odb
+if {$violations > 0} { utl::warn FLW 50 "the ECO route left $violations violations, see $report_dir/eco_drc.rpt" }

@@ -1,0 +1,8 @@
+set flow_dir [file dirname [info script]]
+set load_libraries 0
+source $flow_dir/setup.tcl
+
+read_db $::env(EXTRACT_DB)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(EXTRACT_SPEF)
