@@ -87,4 +87,13 @@ Each run is named in the table and, where it decided something, has its own reco
      - 0 (drc passes)
      - 13,125
      - 105,034
+   * - ``eco-1`` (``eco-1.rst``)
+     - hold buffers in both modes, incremental route, extraction
+     - +6.3
+     - 0
+     - +3.5 func (flow's extraction)
+     - 0
+     - 0 router violations
+     - 13,129
+     - 105,093
 

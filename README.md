@@ -4,28 +4,28 @@ Parnassus-WDE is the weight-decompression GEMV front end of an LLM decode accele
 
 ![routed layout](runs/layout.png)
 
-The routed design of run route-1 (`make picture`): macros in blue, cells and fill in black, soft blockages at the channel mouths in yellow.
+The routed design of run eco-1 (`make picture`): macros in blue, cells and fill in black, soft blockages at the channel mouths in yellow.
 
-Stepping A is not signed off. It is routed to GDS at 1.0 GHz without a router violation, and the whole `signoff` run on that layout (run signoff-1, commit 7f3fb76) passed every check but three: hold (misses under 1 ps in the functional mode and up to 88 ps at the scan and reset inputs in the shift mode), static IR drop (3.5% against 2%) and the record of figures, which a first run can't have. The ECO stage that buffers the hold endpoints of both modes (run eco-1) has not finished a sign-off run yet. Every open item stands in `signoff/pending` with its figure. Stepping B has not started. The RTL is frozen (see below).
+Stepping A is not signed off. It is routed to GDS at 1.0 GHz without a router violation, and the whole `signoff` run on the layout after the ECO stage (run signoff-2, commit 39549d8 with the layout of run eco-1) leaves two misses: shift-mode hold at 8 chain heads behind the scan inputs (worst -59.6 ps) and the static IR drop (3.5% against 2%). Both stand in `signoff/pending` with their figures. Stepping B has not started. The RTL is frozen (see below).
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup WNS +6.2 ps, TNS 0, both modes | signoff-1 |
-| Hold | 5 ps uncertainty (A) at SS and FF | func -0.6 ps (3 endpoints), shift -87.8 ps (11 to 15 endpoints, scan and reset inputs); mended by the ECO stage, not yet signed off | signoff-1, eco-1 |
-| Row time | at most 1,040 cycles an 8,192-column row | 1,024 | signoff-1, run `case=workload` |
-| Stream density of the workload | 14.5 to 15 bits a weight | 14.681 | signoff-1, run `case=workload` |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup WNS +6.3 ps, TNS 0, both modes | signoff-2 |
+| Hold | 5 ps uncertainty (A) at SS and FF | functional mode met at every corner; shift mode -59.6 ps at 8 scan-input chain heads (open) | signoff-2 |
+| Row time | at most 1,040 cycles an 8,192-column row | 1,024 | signoff-2, run `case=workload` |
+| Stream density of the workload | 14.5 to 15 bits a weight | 14.681 | signoff-2, run `case=workload` |
 | Lanes | 6 to 8, one weight a lane a cycle | 8 | `runs/lanes.txt` |
-| Cells | about 50,000 (estimate), ceiling 100,000 | 93,461 synthesized, 105,034 routed (without fill and taps) | signoff-1, `make cell-mix` |
-| Starting utilization | 56% | 56.5% of the 40,178 um2 core at placement, 58.8% routed | place-4, signoff-1 |
+| Cells | about 50,000 (estimate), ceiling 100,000 | 93,461 synthesized, 105,093 routed (without fill and taps) | signoff-2, `make cell-mix` |
+| Starting utilization | 56% | 56.5% of the 40,178 um2 core at placement, 58.8% routed | place-4, eco-1 |
 | Outline | about 2:1, fixed at RTL freeze | die 288.32 x 145.8 um, core 284 x 141.48 um | place-4 |
-| SLVT share | at most 28% of cells | 0.86% (901 cells) | signoff-1, `make cell-mix` |
-| Max transition | 160 ps signal, 80 ps clock | signal: no violation (`electrical`); clock: worst 58.2 ps at the slow corner over 17,118 pins | signoff-1, `make clock-slew` |
-| Port budgets | weight 400 ps, activation 450, result 500, ring 4,000 | in the SDC, judged by `signoff` (sdc, constrained pass) | signoff-1 |
+| SLVT share | at most 28% of cells | 0.86% | eco-1, `make cell-mix` |
+| Max transition | 160 ps signal, 80 ps clock | signal: no violation (`electrical`); clock: worst 58.2 ps at the slow corner over 17,118 pins | signoff-2, `make clock-slew` |
+| Port budgets | weight 400 ps, activation 450, result 500, ring 4,000 | in the SDC, judged by `signoff` (sdc, constrained pass) | signoff-2 |
 | Static IR drop | 2% per rail | 3.48% VDD, 3.53% VSS at 97 mW (open) | signoff-1 |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 (survivors in `runs/mutants.rst`) | signoff-1 |
-| Coverage | 90% of lines and branches | 98.9% of lines, 98.1% of branches | signoff-1 |
+| Coverage | 90% of lines and branches | 98.9% of lines, 98.1% of branches | signoff-2 |
 | Stepping B hold buffers, disturbed instances | under 10% of cell area, at most 4% | not started; A's guard bands in `runs/guard-bands.rst` | |
 
 ## RTL freeze
