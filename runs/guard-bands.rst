@@ -21,3 +21,13 @@ signal nets over 160 ps                       0      0
 All 43 endpoints under 5 ps at the fast corner are inputs of activation bank 0 (38 macro inputs) and operand registers of lane 7 (5). The ECO stage of A (run eco-1) buffers every one of them, so B starts from the 197 endpoints between 5 and 10 ps and the 64 nets over 110 ps (worst 140.6 ps, single-load drivers and a few buffers with up to 17 loads). That is about 260 changed instances, well inside B's 4% of about 105,000 (4,200), and the hold buffers of A take 2.13% of the cell area against B's 10%.
 
 Extraction moved hold slack by up to 8 ps against global-route parasitics, so the 10 ps hold guard band of A was just enough, and its 99 ps slew target left 64 nets above 110 ps after extraction.
+
+The same measurement on the layout after the ECO stage (run eco-1, the database that stepping B will start from):
+
+::
+
+  guard_bands DONE func slow: hold endpoints 23517, 0 within 5 ps, 0 negative, worst 5.2 ps; signal nets 64 over 110 ps, 0 over 160 ps
+  guard_bands DONE func fast: hold endpoints 23517, 2 within 5 ps, 0 negative, worst 3.5 ps; signal nets 0 over 110 ps, 0 over 160 ps
+
+At the fast corner 2 endpoints lie within 5 ps and 218 between 5 and 10 ps, and at the slow corner 64 signal nets are over 110 ps. The shift mode is not measured by this script; its scan-input hold misses are open in ``signoff/pending``. Reports: ``runs/reports/guard_bands_*``.
+

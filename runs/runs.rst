@@ -96,4 +96,13 @@ Each run is named in the table and, where it decided something, has its own reco
      - 0 router violations
      - 13,129
      - 105,093
+   * - ``signoff-2`` (``signoff-2.rst``)
+     - whole sign-off run on eco-1
+     - +6.3
+     - 0
+     - func met; shift -59.6 (8 scan-input chain heads)
+     - 0
+     - 0 (drc passes)
+     - 13,129
+     - 105,093
 

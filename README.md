@@ -23,8 +23,8 @@ Stepping A is not signed off. It is routed to GDS at 1.0 GHz without a router vi
 | SLVT share | at most 28% of cells | 0.86% | eco-1, `make cell-mix` |
 | Max transition | 160 ps signal, 80 ps clock | signal: no violation (`electrical`); clock: worst 58.2 ps at the slow corner over 17,118 pins | signoff-2, `make clock-slew` |
 | Port budgets | weight 400 ps, activation 450, result 500, ring 4,000 | in the SDC, judged by `signoff` (sdc, constrained pass) | signoff-2 |
-| Static IR drop | 2% per rail | 3.48% VDD, 3.53% VSS at 97 mW (open) | signoff-1 |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 (survivors in `runs/mutants.rst`) | signoff-1 |
+| Static IR drop | 2% per rail | 3.48% VDD, 3.53% VSS at 97 mW (open; an estimate, since the macros have only the stated powers and typical views) | signoff-2 |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 (survivors in `runs/mutants.rst`) | signoff-2 |
 | Coverage | 90% of lines and branches | 98.9% of lines, 98.1% of branches | signoff-2 |
 | Stepping B hold buffers, disturbed instances | under 10% of cell area, at most 4% | not started; A's guard bands in `runs/guard-bands.rst` | |
 
