@@ -100,3 +100,7 @@ Faults found after the reviews
      - The specification requires a core reset of at least 48 cycles when both resets start together at power-up. No core-side logic can tell a ring node in reset from one that is running before the ring reset arrives, so the length is the fix.
      - ``tests/four_state`` (order ``together``), the bench's power-up sequence
 
+   * - F2. In the flow's ``shift`` sessions the scan enable, held at 1, reaches the test enable of every lane clock gate, and the timer then passes no clock edge through the ICG. The registers behind the gates went untimed, so the ECO stage saw no hold miss at the chain heads in the lanes while sign-off read up to -59.6 ps there (run signoff-2).
+     - serious
+     - The flow's ``shift`` sessions hold the scan enable at the flip-flops' ``SE`` pins and leave the clock gates free (``flow/shift_mode.tcl``), and the ECO stage times that mode one corner a session, slow then fast, as sign-off does.
+     - ``slack`` in sign-off, ``runs/eco-2.rst``

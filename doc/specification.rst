@@ -222,6 +222,8 @@ Scan
 
 Full scan uses the ASAP7 scan flip-flop. Sixteen chains of balanced length run on ``scan_in`` to ``scan_out``. The ``ring_clk`` flip-flops form chains of their own, and the reset synchronizers are not scanned. ``scan_en`` drives the test enable of every lane clock gate. Scan outputs are low outside shift. In the ``shift`` mode both clocks run at 100 MHz.
 
+The timer passes no clock edge through an ICG whose test enable is held at 1, so the registers behind the lane clock gates would go untimed in the flow's ``shift`` sessions. Those sessions hold the scan enable at the flip-flops' ``SE`` pins instead and leave the clock gates' test enable free (``flow/shift_mode.tcl``). The chain heads in the lanes are clocked up to 80 ps after the mean arrival at the port registers, against which the scan inputs are budgeted, so they take a few hold buffers each.
+
 Floorplan
 ---------
 

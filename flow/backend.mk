@@ -21,12 +21,14 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb FORCE
 
 # hold buffers for the endpoints of both modes that extraction leaves within 5 ps, and the route around them
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb FORCE
-	$(call stage,eco,$< flow/extract.tcl flow/eco.tcl $(FLOW_COMMON) $(SDC_FILE) constraints/wde_shift.sdc,,\
+	$(call stage,eco,$< flow/extract.tcl flow/eco.tcl flow/shift_mode.tcl $(FLOW_COMMON) $(SDC_FILE) constraints/wde_shift.sdc,,\
 	  { EXTRACT_DB=$< EXTRACT_SPEF=$(BUILD_DIR)/eco_input.spef $(OPENROAD) -no_init -exit flow/extract.tcl && \
-	  ECO_MODE=func THREADS=$(BACKEND_THREADS) BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(SDC_FILE) \
-	    $(OPENROAD) -no_init -exit flow/eco.tcl && \
-	  ECO_MODE=shift THREADS=$(BACKEND_THREADS) BUILD_DIR=$(BUILD_DIR) SDC_FILE=constraints/wde_shift.sdc \
-	    $(OPENROAD) -no_init -exit flow/eco.tcl; })
+	  ECO_MODE=func ECO_INPUT=route.odb ECO_OUTPUT=eco_func.odb THREADS=$(BACKEND_THREADS) BUILD_DIR=$(BUILD_DIR) \
+	    SDC_FILE=$(SDC_FILE) $(OPENROAD) -no_init -exit flow/eco.tcl && \
+	  ECO_MODE=shift ECO_CORNER=slow ECO_INPUT=eco_func.odb ECO_OUTPUT=eco_shift_slow.odb THREADS=$(BACKEND_THREADS) \
+	    BUILD_DIR=$(BUILD_DIR) SDC_FILE=constraints/wde_shift.sdc $(OPENROAD) -no_init -exit flow/eco.tcl && \
+	  ECO_MODE=shift ECO_CORNER=fast ECO_INPUT=eco_shift_slow.odb ECO_OUTPUT=eco.odb ECO_ROUTE=1 THREADS=$(BACKEND_THREADS) \
+	    BUILD_DIR=$(BUILD_DIR) SDC_FILE=constraints/wde_shift.sdc $(OPENROAD) -no_init -exit flow/eco.tcl; })
 
 # final database, DEF, netlist, parasitics and timing
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco.odb FORCE

@@ -2,12 +2,20 @@ set flow_dir [file dirname [info script]]
 set build_dir $::env(BUILD_DIR)
 set report_dir $build_dir/reports
 file mkdir $report_dir
-source $flow_dir/setup.tcl
 
-# The functional mode's endpoints are mended first, and those of the shift mode in a second session on its
-# result, since the two modes' constraints can't be loaded together.
+# The functional mode's endpoints are mended first, and those of the shift mode in later sessions on its
+# result, since the two modes' constraints can't be loaded together. The shift mode takes one corner a session
+# (slow, then fast), as sign-off times it, and the last session routes every change.
 set mode $::env(ECO_MODE)
-read_db $build_dir/[expr {$mode eq "func" ? "route.odb" : "eco_func.odb"}]
+set tag $mode
+if {[info exists ::env(ECO_CORNER)]} {
+  set flow_corners [list $::env(ECO_CORNER)]
+  append tag _$::env(ECO_CORNER)
+}
+source $flow_dir/setup.tcl
+source $flow_dir/shift_mode.tcl
+
+read_db $build_dir/$::env(ECO_INPUT)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
@@ -19,8 +27,9 @@ foreach corner $flow_corners {
 # In the functional mode the scan enable is left free, so that the shift paths into the scan inputs are judged
 # with the capture paths.
 if {$mode eq "func"} { unset_case_analysis [get_ports scan_en] }
+if {$mode eq "shift"} { puts "scan enable held at [hold_scan_enable_at_flops] flip-flops" }
 
-set summary [open $report_dir/eco_summary_$mode.txt w]
+set summary [open $report_dir/eco_summary_$tag.txt w]
 proc record {label} {
   global summary
   set line [format "%-8s setup wns %7.1f ps, hold wns %7.1f ps, hold endpoints below 0 %d" $label \
@@ -30,7 +39,7 @@ proc record {label} {
   flush $summary
   puts $line
 }
-record "$mode"
+record "$tag"
 
 # hold endpoints under the margin
 # The route stage repaired hold on global-route parasitics in the functional mode, and extraction moves a few
@@ -69,7 +78,7 @@ foreach endpoint [lsort -real -index 1 $endpoints] {
     lappend changed_nets [$iterm getNet]
     set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name eco_hold_${mode}_$index -net_name eco_hold_net_${mode}_$index]]
+      -buffer_name eco_hold_${tag}_$index -net_name eco_hold_net_${tag}_$index]]
     lappend new_cells $buffer
     lappend changed_nets [[$buffer findITerm Y] getNet]
     incr index
@@ -97,9 +106,9 @@ foreach net [lsort -unique $changed_nets] {
 }
 global_route -end_incremental
 
-if {$mode eq "func"} {
+if {![info exists ::env(ECO_ROUTE)] || !$::env(ECO_ROUTE)} {
   close $summary
-  write_db $build_dir/eco_func.odb
+  write_db $build_dir/$::env(ECO_OUTPUT)
   exit
 }
 set fill_cells {}
@@ -121,8 +130,8 @@ if {[file exists $report_dir/eco_drc.rpt]} {
   close $handle
 }
 set eco_buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] eco_hold_*]]
-puts $summary "eco buffers $eco_buffers in both modes, detailed route violations $violations"
+puts $summary "eco buffers $eco_buffers in every session, detailed route violations $violations"
 close $summary
 
-write_db $build_dir/eco.odb
+write_db $build_dir/$::env(ECO_OUTPUT)
 if {$violations > 0} { utl::warn FLW 50 "the ECO route left $violations violations, see $report_dir/eco_drc.rpt" }

@@ -1,39 +1,39 @@
 #!/bin/bash
-# Every step runs even when an earlier one fails, and the script fails at the end if any step failed.
+# Every step runs even when an earlier one fails, and the script fails at the end if any step failed. The
+# installed sign-off and the own checks read the same final layout and write apart, so they run side by side.
 set -o pipefail
 
 build=build/wde
 threads=${THREADS:-4}
 mkdir -p $build/logs
-failed=()
 
 step() {
   local name=$1
   shift
-  echo "$name: running, log in $build/logs/signoff_$name.log"
   if "$@" > $build/logs/signoff_$name.log 2>&1; then
     echo "$name: $(tail -n 1 $build/logs/signoff_$name.log)"
   else
     echo "$name: FAILED, $(tail -n 1 $build/logs/signoff_$name.log)"
-    failed+=($name)
+    return 1
   fi
 }
 
 # installed sign-off
-step signoff signoff run signoff/wde.toml -j $threads
+echo "signoff: running, log in $build/logs/signoff_signoff.log"
+step signoff signoff run signoff/wde.toml -j $threads ${SIGNOFF_ARGS:-} > $build/logs/signoff_steps_installed.txt &
+installed=$!
 
 # own checks, each followed by its run on a broken copy, which must be rejected
-make=(make --no-print-directory)
-step scan_shift "${make[@]}" scan-shift
-step scan_shift_bad "${make[@]}" scan-shift-bad
-step four_state "${make[@]}" four-state
-step four_state_bad "${make[@]}" four-state-bad
-step clock_slew "${make[@]}" clock-slew
-step clock_slew_bad "${make[@]}" clock-slew-bad
-step cell_mix "${make[@]}" cell-mix
-step cell_mix_bad "${make[@]}" cell-mix-bad
-step guard_bands "${make[@]}" guard-bands
-step guard_bands_bad "${make[@]}" guard-bands-bad
+own_failed=()
+for name in scan_shift scan_shift_bad four_state four_state_bad clock_slew clock_slew_bad cell_mix cell_mix_bad \
+  guard_bands guard_bands_bad; do
+  echo "$name: running, log in $build/logs/signoff_$name.log"
+  step $name make --no-print-directory ${name//_/-} || own_failed+=($name)
+done
+
+failed=("${own_failed[@]}")
+wait $installed || failed=(signoff "${failed[@]}")
+cat $build/logs/signoff_steps_installed.txt
 
 if [ ${#failed[@]} -gt 0 ]; then
   echo "make signoff: failed: ${failed[*]}"

@@ -105,4 +105,21 @@ Each run is named in the table and, where it decided something, has its own reco
      - 0 (drc passes)
      - 13,129
      - 105,093
-
+   * - ``eco-2`` (``eco-2.rst``)
+     - hold buffers, shift mode timed at each corner, incremental route, extraction
+     - +6.3
+     - 0
+     - +3.0 func (flow's extraction)
+     - 0
+     - 0 router violations
+     - see signoff-3
+     - 105,119
+   * - ``grid-trials`` (``grid-trials.rst``)
+     - supply grid variants rebuilt on eco-1's layout (drop only), and a run with the new grid to global route
+     - -5.6 at global route (new grid)
+     - -47.2 at global route
+     - +7.4 at global route
+     - 0
+     - not run
+     - not run
+     - not run
