@@ -112,7 +112,7 @@ Each run is named in the table and, where it decided something, has its own reco
      - +3.0 func (flow's extraction)
      - 0
      - 0 router violations
-     - see signoff-3
+     - 13,131
      - 105,119
    * - ``grid-trials`` (``grid-trials.rst``)
      - supply grid variants rebuilt on eco-1's layout (drop only), and a run with the new grid to global route
@@ -123,3 +123,12 @@ Each run is named in the table and, where it decided something, has its own reco
      - not run
      - not run
      - not run
+   * - ``signoff-3`` (``signoff-3.rst``)
+     - whole sign-off run on eco-2, with the own checks
+     - +6.3
+     - 0
+     - +3.0 (met in both modes at every corner)
+     - 0
+     - 0 (drc passes)
+     - 13,131
+     - 105,119
