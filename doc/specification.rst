@@ -269,7 +269,22 @@ Without these, about a third of A's repaired hold endpoints and about 2% of its 
 Power feed
 ----------
 
-Each rail is fed from micro-bump sites on a 50 um grid, the ground columns halfway between the supply columns. A site is modelled as four feed points along the M9 strap under its 16 um pad. This is an assumption until the chip's bump map is known. The points are generated from the floorplan database into ``signoff/wde.power.toml`` (``make feed-points``). Static IR drop is analyzed at the slow corner with the macro powers of the limits file, against 2% a rail.
+Each rail is fed from micro-bump sites on a 50 um grid, the ground columns halfway between the supply columns. A site is modelled as four feed points along one M9 strap of its net under its 16 um pad, although the pad covers two, so the figure errs high. This is an assumption until the chip's bump map is known. The points are generated from the floorplan database into ``signoff/wde.power.toml`` (``make feed-points``). Static IR drop is analyzed at the slow corner with the macro powers of the limits file, against 2% a rail.
+
+The supply grid is given below. Each strap layer carries a VDD and a VSS strap a pitch, and the rails alternate at the row edges.
+
+======  ==========  ==========  ========================================================
+Layer   Width (um)  Pitch (um)  Use
+======  ==========  ==========  ========================================================
+M1, M2  0.018       0.54        rails along the cell rows
+M5      0.12        5.4         straps across the rows, joined to the rails
+M5      0.12        1.08        over every macro, joined to its M4 supply pins and to M6
+M6      0.288       5.4         straps
+M7      0.544       5.4         straps
+M8, M9  2.0         8.0         mesh under the bumps, carrying only power
+======  ==========  ==========  ========================================================
+
+The grid is drawn in the floorplan stage (``flow/pdn.tcl``). The first routed pass had a lighter one (M7 at 10.8 um, M8 and M9 of 1.6 um at 16 um, no macro straps) and read 3.5% of drop on it, worst at the 64x21 table macros, which one or two 0.12 um M5 straps fed. M8 and M9 stay at 2.0 um, the widest wire that the kit's deck allows on them (M8.W.5, M9.W.5), so the mesh is made denser instead.
 
 RTL freeze
 ----------

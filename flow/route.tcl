@@ -57,12 +57,12 @@ record "global route"
 # The same guard bands as after the tree: signal slew to about 100 ps, hold to 10 ps past the constraint, with
 # the scan enable free so that the shift paths are repaired too. Each round is routed afresh, because the
 # incremental router stopped on this block with a corrupt edge count (GRT-0229). A fresh route moves the slack
-# by tens of ps, so a second round runs only where the first one left a miss.
+# by tens of ps, so a further round runs only where the one before left a miss.
 set test_ports [get_ports {scan_en scan_mode}]
 unset_case_analysis $test_ports
 repair_design -slew_margin 38 -cap_margin 10
 set_case_analysis 0 $test_ports
-foreach round {1 2} {
+foreach round {1 2 3} {
   repair_timing -setup -repair_tns 100
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 10
