@@ -106,5 +106,5 @@ Faults found after the reviews
      - ``slack`` in sign-off, ``runs/eco-2.rst``
    * - F3. The first grid fed each 64x21 table macro through one or two 0.12 um M5 straps and spread the bump current over 1.6 um M8 and M9 straps at 16 um, so the static drop reached 3.5% at the tables against 2% (run signoff-1).
      - serious
-     - The floorplan's grid has M5 straps every 1.08 um over every macro, M7 at 5.4 um, and M8 and M9 of 2.0 um at 8 um. Rebuilt on the routed layout of run eco-1, it read 1.51% and 1.52% (run grid-trials). No layout routed with it has been signed off yet.
-     - ``ir`` in sign-off
+     - The floorplan's grid has M5 straps every 1.08 um over every macro, M7 at 5.4 um, and M8 and M9 of 2.0 um at 8 um. Rebuilt on the routed layout of run eco-1, it read 1.51% and 1.52% (run grid-trials), and the layout routed with it from a clean checkout reads the same (run signoff-4).
+     - ``ir`` in sign-off, ``runs/signoff-4.rst``

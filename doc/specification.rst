@@ -284,7 +284,7 @@ M7      0.544       5.4         straps
 M8, M9  2.0         8.0         mesh under the bumps, carrying only power
 ======  ==========  ==========  ========================================================
 
-The grid is drawn in the floorplan stage (``flow/pdn.tcl``). The first routed pass had a lighter one (M7 at 10.8 um, M8 and M9 of 1.6 um at 16 um, no macro straps) and read 3.5% of drop on it, worst at the 64x21 table macros, which one or two 0.12 um M5 straps fed. M8 and M9 stay at 2.0 um, the widest wire that the kit's deck allows on them (M8.W.5, M9.W.5), so the mesh is made denser instead.
+The grid is drawn in the floorplan stage (``flow/pdn.tcl``). The first routed pass had a lighter one (M7 at 10.8 um, M8 and M9 of 1.6 um at 16 um, no macro straps) and read 3.5% of drop on it, worst at the 64x21 table macros, which one or two 0.12 um M5 straps fed. M8 and M9 stay at 2.0 um, the widest wire that the kit's deck allows on them (M8.W.5, M9.W.5), so the mesh is made denser instead. The layout routed with this grid reads 1.51% on VDD and 1.52% on VSS at 97.3 mW (run signoff-4).
 
 RTL freeze
 ----------

@@ -39,3 +39,12 @@ The layout of run eco-2 replaces that of eco-1 as stepping B's start:
   guard_bands DONE func fast: hold endpoints 23517, 2 within 5 ps, 0 negative, worst 3.0 ps; signal nets 0 over 110 ps, 0 over 160 ps
 
 At the fast corner 2 endpoints lie within 5 ps and 220 between 5 and 10 ps, and at the slow corner 63 signal nets are over 110 ps. The shift-mode hold of this layout passes sign-off at every corner (run signoff-3), with 5.2 ps at the slow corner and 3.0 ps at the fast one. Reports: ``runs/reports/guard_bands_*``.
+
+The layout of run eco-3, routed from a clean checkout with the second supply grid and signed off in run signoff-4, replaces that of eco-2 as stepping B's start:
+
+::
+
+  guard_bands DONE func slow: hold endpoints 23517, 0 within 5 ps, 0 negative, worst 10.1 ps; signal nets 67 over 110 ps, 0 over 160 ps
+  guard_bands DONE func fast: hold endpoints 23517, 5 within 5 ps, 0 negative, worst 4.0 ps; signal nets 3 over 110 ps, 0 over 160 ps
+
+At the fast corner 5 endpoints lie within 5 ps (2 macro inputs of activation bank 0 and 3 scan inputs) and 192 between 5 and 10 ps. Signal nets over 110 ps number 67 at the slow corner and 3 at the fast one.

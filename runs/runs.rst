@@ -132,3 +132,30 @@ Each run is named in the table and, where it decided something, has its own reco
      - 0 (drc passes)
      - 13,131
      - 105,119
+   * - ``route-2`` (``route-2.rst``)
+     - clean checkout through global route with three repair rounds and detailed route, second supply grid
+     - -6.6 at global route, +10.6 extracted
+     - -13.6 at global route, 0 extracted
+     - +10.0 at global route, +0.1 extracted
+     - 0
+     - 0 router violations
+     - not measured
+     - not measured
+   * - ``eco-3`` (``eco-3.rst``)
+     - hold buffers in both modes on route-2, incremental route, extraction
+     - +9.7
+     - 0
+     - +4.0 func (flow's extraction)
+     - 0
+     - 0 router violations
+     - 13,132
+     - 105,148
+   * - ``signoff-4`` (``signoff-4.rst``)
+     - one ``make signoff`` from a clean checkout, synthesis to GDS, whole sign-off and own checks on eco-3
+     - +9.7
+     - 0
+     - +4.0 (met in both modes at every corner)
+     - 0
+     - 0 (drc passes)
+     - 13,132
+     - 105,148

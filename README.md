@@ -4,29 +4,29 @@ Parnassus-WDE is the weight-decompression GEMV front end of an LLM decode accele
 
 ![routed layout](runs/layout.png)
 
-The routed design of run eco-2 (`make picture`): macros in blue, cells and fill in black, soft blockages at the channel mouths in yellow.
+The routed design of run eco-3 (`make picture`): macros in blue under their supply straps, cells and fill in black, soft blockages at the channel mouths in yellow.
 
-Stepping A is not signed off. It is routed to GDS at 1.0 GHz without a router violation, and the whole `signoff` run on the layout after the ECO stage (run signoff-3, commit d3e1a6b with the layout of run eco-2) passes every check but one: the static IR drop of the first supply grid (3.5% against 2%), open in `signoff/pending`. The floorplan now draws a stronger grid, which read 1.51% when rebuilt on a routed layout (run grid-trials); no layout routed with it has been signed off yet. Stepping B has not started. The RTL is frozen (see below).
+Stepping A is routed to GDS at 1.0 GHz without a router violation by one `make signoff` from a clean checkout of commit abc2b77 (run signoff-4, 5 hours 43 minutes). Its `signoff run` passed every check but `ir`, which failed only because `signoff/pending` still held a row for the drop that the second supply grid has now met (1.51% and 1.52% against 2%). That row is gone from commit d4f9205 on. Stepping B has not started. The RTL is frozen (see below).
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup WNS +6.3 ps, TNS 0, both modes | signoff-3 |
-| Hold | 5 ps uncertainty (A) at SS and FF | met in both modes at every corner | signoff-3 |
-| Row time | at most 1,040 cycles an 8,192-column row | 1,024 | signoff-3, run `case=workload` |
-| Stream density of the workload | 14.5 to 15 bits a weight | 14.681 | signoff-3, run `case=workload` |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup WNS +9.7 ps (func), +5,043 ps (shift), TNS 0 | signoff-4 |
+| Hold | 5 ps uncertainty (A) at SS and FF | met in both modes at every corner, worst +4.0 ps (FF) | signoff-4 |
+| Row time | at most 1,040 cycles an 8,192-column row | 1,024 | signoff-4, run `case=workload` |
+| Stream density of the workload | 14.5 to 15 bits a weight | 14.681 | signoff-4, run `case=workload` |
 | Lanes | 6 to 8, one weight a lane a cycle | 8 | `runs/lanes.txt` |
-| Cells | about 50,000 (estimate), ceiling 100,000 | 93,461 synthesized, 105,119 routed (without fill and taps) | signoff-3, `make cell-mix` |
-| Starting utilization | 56% | 56.5% of the 40,178 um2 core at placement, 58.8% routed | place-4, eco-2 |
+| Cells | about 50,000 (estimate), ceiling 100,000 | 93,461 synthesized, 105,148 routed (without fill and taps) | signoff-4, `make cell-mix` |
+| Starting utilization | 56% | 56.5% of the 40,178 um2 core at placement, 58.8% routed | place-4, eco-3 |
 | Outline | about 2:1, fixed at RTL freeze | die 288.32 x 145.8 um, core 284 x 141.48 um | place-4 |
-| SLVT share | at most 28% of cells | 0.86% | eco-2, `make cell-mix` |
-| Max transition | 160 ps signal, 80 ps clock | signal: no violation (`electrical`); clock: worst 58.2 ps at the slow corner over 17,118 pins | signoff-3, `make clock-slew` |
-| Port budgets | weight 400 ps, activation 450, result 500, ring 4,000 | in the SDC, judged by `signoff` (sdc, constrained pass) | signoff-3 |
-| Static IR drop | 2% per rail | 3.48% VDD, 3.53% VSS at 97 mW on the first grid (open; an estimate, since the macros have only the stated powers and typical views); 1.51% and 1.52% with the floorplan's new grid rebuilt on eco-1's layout | signoff-3, grid-trials |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 (survivors in `runs/mutants.rst`) | signoff-3 |
-| Coverage | 90% of lines and branches | 98.9% of lines, 98.1% of branches | signoff-3 |
-| Stepping B hold buffers, disturbed instances | under 10% of cell area, at most 4% | not started; A's guard bands in `runs/guard-bands.rst` (eco-2: 2 hold endpoints within 5 ps, 63 signal nets over 110 ps) | eco-2 |
+| SLVT share | at most 28% of cells | 0.91% | eco-3, `make cell-mix` |
+| Max transition | 160 ps signal, 80 ps clock | signal: no violation (`electrical`); clock: worst 54.6 ps at the slow corner over 17,118 pins | signoff-4, `make clock-slew` |
+| Port budgets | weight 400 ps, activation 450, result 500, ring 4,000 | in the SDC, judged by `signoff` (sdc, constrained pass) | signoff-4 |
+| Static IR drop | 2% per rail | 1.51% VDD, 1.52% VSS at 97.3 mW (an estimate, since the macros have only the stated powers and typical views) | signoff-4 |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 (survivors in `runs/mutants.rst`) | signoff-4 |
+| Coverage | 90% of lines and branches | 98.9% of lines, 98.1% of branches | signoff-4 |
+| Stepping B hold buffers, disturbed instances | under 10% of cell area, at most 4% | not started; A's guard bands in `runs/guard-bands.rst` (eco-3: 5 hold endpoints within 5 ps, 67 signal nets over 110 ps) | eco-3 |
 
 ## RTL freeze
 
@@ -76,4 +76,4 @@ Each stage reruns only when the content of its inputs changes. Floorplan and pla
 
 The own checks cover what `signoff` does not measure: a scan shift through all sixteen chains of the final netlist (Icarus), a four-state simulation in which no handshake or scan output is unknown after the resets, the slew at every pin of the clock network at each corner and mode against 80 ps, the SLVT share and utilization, and the stepping A guard bands (hold endpoints within 5 ps of failure, signal nets over 110 ps). The design is one flat level, so flat timing across a hierarchy and the `levels` check have nothing to judge.
 
-Known weaknesses: the static IR drop misses its limit on the routed layout (see `signoff/pending`), and the stronger grid in the floorplan has been routed only to global route (setup -5.6 ps there against -1.1 ps with the first grid); the lanes are not fenced, so up to 73% of the cells of rings 3, 5 and 7 lie behind them; `lane_ready` is combinational on registered state and feeds the advance decision across the core, closed by the flow's setup repair rather than in the RTL; CI takes about 45 minutes, mostly timing-driven placement; detailed routing takes about 2 hours and 36 GB.
+Known weaknesses: the lanes are not fenced, so up to 73% of the cells of rings 3, 5 and 7 lie behind them; `lane_ready` is combinational on registered state and feeds the advance decision across the core, closed by the flow's setup repair rather than in the RTL; CI takes about 45 minutes, mostly timing-driven placement; one `make signoff` from a clean checkout takes about 5 hours 45 minutes, of which detailed routing takes 2 hours 9 minutes at up to 38 GB and the ECO stage's route 70 minutes, so two routers can't run side by side on a 48 GB machine.
