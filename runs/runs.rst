@@ -151,7 +151,7 @@ Each run is named in the table and, where it decided something, has its own reco
      - 13,132
      - 105,148
    * - ``signoff-4`` (``signoff-4.rst``)
-     - one ``make signoff`` from a clean checkout, synthesis to GDS, whole sign-off and own checks on eco-3
+     - one ``make signoff`` from a clean checkout, synthesis to GDS, whole sign-off and own checks on eco-3; SIGNOFF PASS once the stale IR row was removed
      - +9.7
      - 0
      - +4.0 (met in both modes at every corner)

@@ -11,7 +11,16 @@ signoff-4: one make signoff from a clean checkout
   figures: cell_area_um2=13132.3 wire_length_um=617192 power_mw=97.3128 setup_slack_ns=0.009748 hold_slack_ns=0.004009
   make signoff: failed: signoff
 
-Every check passed but ``ir``, which failed only on its pending row: the drop now reads 1.51% on VDD (9.54 mV) and 1.52% on VSS (9.56 mV) against 2%, as in the grid trials, and the tool asks for a row with nothing under it to be removed. The ``lock`` check was not applicable there, since the fresh checkout did not sit beside the locked limits. Commit d4f9205 removes the row. Reports: ``runs/reports/signoff-4.txt``.
+Every check passed but ``ir``, which failed only on its pending row: the drop now reads 1.51% on VDD (9.54 mV) and 1.52% on VSS (9.56 mV) against 2%, as in the grid trials, and the tool asks for a row with nothing under it to be removed. The ``lock`` check was not applicable there, since the fresh checkout did not sit beside the locked limits. Commit d4f9205 removes the row, and ``signoff run signoff/wde.toml -j 5 --record`` from a checkout of that commit, beside the locked limits, judged the same build folder again (47 minutes):
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  slack        36 of 36 items passed, 520 s
+  PASS  ir           2 of 2 items passed, 1672 s
+  SIGNOFF PASS wde: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Stepping A is signed off on this layout. The figures it wrote to ``runs/signoff.csv`` equal those of the first run. Reports: ``runs/reports/signoff-4.txt`` (the first run) and ``runs/reports/signoff-4b.txt`` (the second).
 
 =============  ======  ===========================================================================
 Own check      Result  Figure
