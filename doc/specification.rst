@@ -241,6 +241,8 @@ East column      218 to 284  0 to 141      reducer, result FIFO, result pins
 
 Every macro pin is on M4 on one vertical edge, so macros stand in ``R0`` or ``MY`` with that edge towards their logic, with a 14 um channel on the pin edge (narrower rows get no taps). Signals route on M1 to M7, and M8 and M9 carry only power. The activation word and the raw bytes are registered once on their way to the far lanes.
 
+The logic is not fenced. A lane's decoder (its logic outside the MAC, about 3,900 cells) takes about 21 um of the band's width at the placement density, more than its 15.4 um strip, so the placer lays the decoders out in ring order, each further east of its ring, with the last four in the east column. The ingress and its ring-word distributor take the channels of pairs 0 and 1. The decoders of the odd rings, whose pins face west, therefore lie behind their rings (up to 73% of the cells on a ring's pins), and their read data runs back past the ring, with over 500 ps of setup slack at placement. Guides that held each decoder to its strip cost 165 ps of setup at placement. Rings turned east with channels of their own put the decoders in front of the pins, but lengthened the lane clock trees and missed setup by 34 ps at global route (run lanes-1).
+
 Sizes and margins
 -----------------
 

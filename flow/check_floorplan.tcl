@@ -132,9 +132,11 @@ foreach inst $macros {
 verdict macro_channels [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join $wrong ", "] : "a $channel um channel on every pin edge"}]
 
 # The share of a macro's cells that lie behind its back edge is printed, not judged. The lanes are not fenced,
-# so the placer spreads their logic past their strips, and rings 3, 5 and 7 read well over half.
+# and the placer lays each lane's decoder out east of its ring, so the rings whose pins face west read over
+# half.
 set wrong {}
 set worst 0.0
+set worst_macro none
 foreach inst $macros {
   lassign [box_of $inst] x1 y1 x2 y2
   set behind 0
@@ -152,10 +154,13 @@ foreach inst $macros {
     }
   }
   set share [expr {$total ? double($behind) / $total : 1.0}]
-  set worst [expr {max($worst, $share)}]
+  if {$share > $worst} {
+    set worst $share
+    set worst_macro [$inst getName]
+  }
   if {$share > 0.5} { lappend wrong "[$inst getName] [format %.0f%% [expr {100 * $share}]]" }
 }
-puts [format "FIGURE macro_cells_behind: worst %.0f%%, over half behind: %s" [expr {100 * $worst}] \
+puts [format "FIGURE macro_cells_behind: worst %.0f%% (%s), over half behind: %s" [expr {100 * $worst}] $worst_macro \
   [expr {[llength $wrong] ? [join $wrong ", "] : "none"}]]
 
 # keep-out around the macros

@@ -159,6 +159,15 @@ Each run is named in the table and, where it decided something, has its own reco
      - 0 (drc passes)
      - 13,132
      - 105,148
+   * - ``lanes-1`` (``lanes-1.rst``)
+     - placement of five floorplan variants from signoff-4's synthesis (guides, wide strips, shifted band, rings facing east); east also through the tree and global route
+     - -3.0 (place-4), -168.7 (guides-2), +1.3 (wide), +1.4 (shift), -3.3 (east); east -33.8 after global-route repair
+     - -16.7 / -1,022.4 / 0 / 0 / -4.3
+     - east +6.2 at global route
+     - 0 (east)
+     - not run
+     - not measured
+     - 96,661 / 99,585 / 96,594 / 96,405 / 96,839
    * - ``setup-endpoints`` (``setup-endpoints.rst``)
      - timing report on the final layout of signoff-4, with the 20 worst setup endpoints, their hold slack and the ``lane_ready`` cone
      - +9.7 (``lane_ready`` cone +23.9, 34th)

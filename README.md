@@ -33,7 +33,6 @@ Open items:
 
 - Release 1.0: one `make signoff` from a clean checkout that rebuilds and signs off both steppings with the current flow. The flow's changes since signoff-4 (route-3) and B's mended ECO have not run end to end.
 - Stepping B is not signed off (eco-b-1 above).
-- The lanes are not fenced (`signoff/pending`, floorplan_lanes).
 
 ## RTL freeze
 
@@ -92,4 +91,4 @@ Each stage reruns only when the content of its inputs changes. Floorplan and pla
 
 The own checks cover what `signoff` does not measure: a scan shift through all sixteen chains of the final netlist (Icarus), a four-state simulation in which no handshake or scan output is unknown after the resets, the slew at every pin of the clock network at each corner and mode against 80 ps (both steppings), the SLVT share and utilization, the stepping A guard bands (hold endpoints within 5 ps of failure, signal nets over 110 ps), stepping B's bounds (hold buffers under 10% of the cell area, at most 4% of A's instances disturbed, macros unmoved), and a bench run on the RTL that watches every lane's gated clock. The design is one flat level, so flat timing across a hierarchy and the `levels` check have nothing to judge. B's macros are held by `make eco-b-check` rather than by `[frozen]` placement, which would also count the resized drivers that legalization shifts.
 
-Known weaknesses: the lanes are not fenced, so up to 73% of the cells of rings 3, 5 and 7 lie behind them. `lane_ready` is combinational on registered state and feeds the advance decision across the core; on the signed-off layout its worst path has +23.9 ps and 33 endpoints have less, although that cone leads the worst paths after placement and global route (`runs/setup-endpoints.rst`). CI places without timing, so a fault that only timing-driven placement, repair or setup repair would show is found by `make place` and not by CI. Every detailed route of this block, an ECO's too, sweeps the whole die at least twice and peaks at 38 to 40 GB, so two routers can't run side by side on a 48 GB machine, and a router beside a sign-off run was stopped for memory once (route-3).
+Known weaknesses: the lanes are not fenced, so up to 73% of the cells of rings 3, 5 and 7 lie behind them (their read data loads, with over 500 ps of setup slack at placement); of five floorplan variants none paid for a change (`runs/lanes-1.rst`). `lane_ready` is combinational on registered state and feeds the advance decision across the core; on the signed-off layout its worst path has +23.9 ps and 33 endpoints have less, although that cone leads the worst paths after placement and global route (`runs/setup-endpoints.rst`). CI places without timing, so a fault that only timing-driven placement, repair or setup repair would show is found by `make place` and not by CI. Every detailed route of this block, an ECO's too, sweeps the whole die at least twice and peaks at 38 to 40 GB, so two routers can't run side by side on a 48 GB machine, and a router beside a sign-off run was stopped for memory once (route-3).
