@@ -280,12 +280,12 @@ Stepping B is stepping A's routed layout with 10 ps of hold uncertainty and a 11
 ===========  ===========================================================================================
 Session      Change
 ===========  ===========================================================================================
-slew         nets over 105 ps at the slow corner: the driver is sized up in its own family, or the resizer buffers the net; every net that is routed again is mended to 95 ps
+slew         nets over 95 ps at the slow corner: the driver is sized up in its own family, or the resizer buffers the net; every net that is routed again is mended to 85 ps
 hold, func   endpoints under 5 ps at either corner get a ``BUFx2`` in front of the pin, one at a time, to 5 ps
 hold, shift  the same at the slow corner, then at the fast corner, which routes every change
 ===========  ===========================================================================================
 
-Untouched cells are locked around legalization, so only new and resized cells move, and only the nets whose pins changed or moved lose their wires. A net that the ECO leaves alone keeps its route and so its slew, which is why only nets over 105 ps are touched. A hold buffer goes only in front of an endpoint with at least 20 ps of setup slack. The 4% budget (4,206 of A's 105,170 instances) was planned as about 300 hold buffers and 300 resized or added cells for slew, with no neighbour moved. ``make eco-b-check`` counts every added, resized, moved or removed instance against A's start, without fillers, decaps and taps, and every hold buffer of the layout (A's flow and ECO buffers included) against the standard cell area, and holds the macros to their places.
+Untouched cells are locked around legalization, so only new and resized cells move, and only the nets whose pins changed or moved lose their wires. A net that the ECO leaves alone keeps its route, but its slew can rise with its rerouted neighbours (the port ``a_ready`` from 95.1 to 110.35 ps in run signoff-5), and a rerouted net rose by up to 23 ps, so every net over 95 ps is touched and mended to 85 ps. A hold buffer goes only in front of an endpoint with at least 20 ps of setup slack. The 4% budget (4,206 of A's 105,170 instances) was planned as about 300 hold buffers and 300 resized or added cells for slew, with no neighbour moved. ``make eco-b-check`` counts every added, resized, moved or removed instance against A's start, without fillers, decaps and taps, and every hold buffer of the layout (A's flow and ECO buffers included) against the standard cell area, and holds the macros to their places.
 
 Power feed
 ----------

@@ -14,12 +14,14 @@ set_dont_use $dont_use_cells
 read_spef -corner slow $build_dir/eco_input.spef
 unset_case_analysis [get_ports scan_en]
 
-# Stepping B's signal slew limit is 110 ps. Nets that the ECO leaves alone keep their wires, and so their slew,
-# within the coupling of rerouted neighbours, so the session touches only nets over 105 ps. A touched net is
-# routed again, which moved one from 102 to 116 ps in eco-b-1, so touched nets are mended to 95 ps.
+# Stepping B's signal slew limit is 110 ps. A touched net is routed again, and the new route raised one net from
+# 102 to 116 ps in eco-b-1 and one from 94.1 to 117.4 ps in signoff-5. A net that the session left alone rose from
+# 95.1 to 110.35 ps there (the port a_ready), as its neighbours were routed again. The session therefore touches
+# every net over 95 ps and mends it to 85 ps. On signoff-5's start that touched 369 nets (381 cells resized, 82
+# added, 1,069 nets to route again) against 83 nets at 105 and 95 ps, and setup rose from 7.8 to 15.7 ps.
 set limit 110.0
-set threshold 105.0
-set target 95.0
+set threshold 95.0
+set target 85.0
 set summary [open $report_dir/eco_summary_slew.txt w]
 
 # signal nets over the target

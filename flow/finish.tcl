@@ -55,6 +55,7 @@ foreach net [$block getNets] {
   }
 }
 puts $summary [format "worst clock slew %.1f ps at %s" $clock_slew $worst_pin]
+puts $summary "slew, capacitance and fanout misses [sta::max_slew_violation_count], [sta::max_capacitance_violation_count], [sta::max_fanout_violation_count]"
 close $summary
 
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \

@@ -59,6 +59,20 @@ foreach round {1 2 3} {
   if {[sta::worst_slack_cmd max] >= 0.0 && [sta::worst_slack_cmd min] >= 0.0} break
 }
 
+# slew ahead of the wires
+# Only the first round follows a slew repair, so a later round's route can leave a net over the limit: in run
+# signoff-5 a placement buffer with 81 loads read 174.9 ps here and 195.2 ps extracted, against 160 ps. The nets
+# over 135 ps on global-route parasitics are mended here, since extraction added about 11% to that net. The
+# hold sessions and the detailed route that follow route the block afresh. On signoff-5's layout this touched
+# 7 nets (2 resized drivers, 10 buffers), and a fresh global route then read no net over 160 ps and setup
+# -6.9 ps against -12.4 ps without it.
+unset_case_analysis $test_ports
+repair_design -slew_margin 15.6 -cap_margin 0
+set_case_analysis 0 $test_ports
+detailed_placement
+check_placement -verbose
+puts $summary "slew repair: signal pins over the limit [sta::max_slew_violation_count]"
+
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \
   > $report_dir/global_route_paths.txt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 1 > $report_dir/global_route_hold_paths.txt
