@@ -82,3 +82,5 @@ It took 440 s against eco-3's 85 minutes. The final stage (204 s) then gave:
   worst clock slew 55.0 ps at g_lane_0_u_lane_u_ring_u_macro_clock_tap_1/A
 
 Against eco-3 (+9.7 ps setup, +4.0 ps hold) the layout has 1.9 ps less setup slack and 2.7 ps less hold slack, and it leaves stepping B more hold endpoints to buffer. Sign-off was not run on it, and no GDS was written, so these are the flow's own figures. A clean checkout of the flow's current commit has not yet run these stages in one ``make signoff``.
+
+Run signoff-5 repeated this route line by line from a clean checkout and found what this record missed: the final stage's report of electrical limits (``final_electrical.txt``) here already listed 56 signal pins over 160 ps on three nets, worst 195.2 ps on ``net17309``, which sign-off fails (``signoff-5.rst``).

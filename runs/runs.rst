@@ -213,3 +213,12 @@ Each run is named in the table and, where it decided something, has its own reco
      - 0 router violations, 5 open nets
      - 13,151
      - 105,359
+   * - ``signoff-5`` (``signoff-5.rst``)
+     - one ``make signoff`` of both steppings from a clean checkout of commit 23eacfc, A and B to GDS and both sign-offs; SIGNOFF FAIL for both on ``electrical`` (signal slew)
+     - A +7.8, B +7.8
+     - A 0, B 0
+     - A +1.3, B +3.9 at 10 ps uncertainty
+     - 0
+     - 0 router violations in A and B
+     - A 13,130.5, B 13,147.5
+     - A 105,178, B 105,352 (without fill and taps)

@@ -22,3 +22,23 @@ stepping B's ECO                       none                            about 15 
 Detailed routing and every later route dominate. The router sweeps the whole die in its first two iterations even when only a few hundred nets lack wires, so an ECO's route costs about an hour whatever its size, and it peaks at 38 to 40 GB, so no second router or large job can run beside it. The changes therefore aim at fewer violations for the first sweep (the layer adjustments), at an ECO stage of A that has nothing to route (hold repaired ahead of the wires, and only true misses mended after), and at more threads for the router. B's ECO keeps its route, since its changes need wires.
 
 CI went from 47 minutes to 13 to 18 minutes (run ci-1), by placing without timing and running the function checks beside the flow.
+
+The clean run
+-------------
+
+Run signoff-5 made one ``make signoff`` of both steppings from a clean checkout of commit 23eacfc, on a machine otherwise quiet but for two reniced trials (``signoff-5.rst``):
+
+=====================================  ==============================  ==========================================
+Step                                   signoff-4 (A alone)             signoff-5 (A and B)
+=====================================  ==============================  ==========================================
+synthesis, floorplan                   229 s, 139 s                    211 s, 149 s
+placement, clock tree                  1,748 s, 1,328 s                1,935 s, 1,310 s
+route stage                            2 h 43 min                      1 h 58 min (28 + 9 + 81 min)
+of it the detailed route               2 h 9 min                       1 h 14 min
+ECO stage                              85 min                          448 s, nothing to route
+final, GDS                             224 s, 19 s                     207 s, 18 s
+A to GDS                               5 h 10 min                      3 h 9 min
+B's ECO to GDS                         none                            62 min (route 44.5 min)
+sign-off of both and own checks        33 min (A alone, -j 10)         47 min (both, -j 5 each)
+whole run                              5 h 43 min                      4 h 59 min 52 s
+=====================================  ==============================  ==========================================
