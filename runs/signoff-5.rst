@@ -48,7 +48,7 @@ Three mends were tried on this layout and on its global route:
 - The driver as ``BUFx6f_ASAP7_75t_SL`` (the same footprint, no new wires) reads 182.4 ps. The wire sets the slew. Rejected.
 - The slew repair in every round (``repair_design -slew_margin 38`` after each round's timing repair, and a further round while a slew miss remains), from this run's clock tree: 8 slew misses after the first global route, 1 and 3 after rounds 1 and 2, 0 after round 3, but setup at -19.3 ps and TNS -35.0 ps after round 3, against -1.9 ps and -2.5 ps without it. The margin of 38% touches about a hundred nets a round, and each fresh route moves the slack. Rejected.
 - B's slew session run ahead of the wires on global-route parasitics, with A's limits: the resizer refuses to run after the session's own sizing (EST-0104, inconsistent parasitics state), with or without the router's incremental mode and a new estimate. Not landed.
-- One slew repair after the rounds, on the last round's global-route parasitics, of the nets over 135 ps (``repair_design -slew_margin 15.6 -cap_margin 0``). On this run's ``route_global.odb`` a fresh global route read 45 pins over 160 ps on 7 nets over 135 ps, and setup -12.4 ps, TNS -19.2 ps. The repair resized 2 drivers and put 10 buffers on the 7 nets, and a fresh global route after it read no pin over 160 ps, one net over 135 ps, setup -6.9 ps, TNS -18.4 ps and hold +3.2 ps, which the hold sessions that follow mend. This is now the end of ``flow/route.tcl``; it has not been routed.
+- One slew repair after the rounds, on the last round's global-route parasitics, of the nets over 135 ps (``repair_design -slew_margin 15.6 -cap_margin 0``). On this run's ``route_global.odb`` a fresh global route read 45 pins over 160 ps on 7 nets over 135 ps, and setup -12.4 ps, TNS -19.2 ps. The repair resized 2 drivers and put 10 buffers on the 7 nets, and a fresh global route after it read no pin over 160 ps, one net over 135 ps, setup -6.9 ps, TNS -18.4 ps and hold +3.2 ps, which the hold sessions that follow mend. This is now the end of ``flow/route.tcl``. The route stage's script of commit 64915b9, run again from this run's clock tree on 8 threads, repeated the three rounds to -1.9 ps and TNS -2.5 ps, and its slew repair then found 3 nets over 135 ps, resized 1 driver and put 4 buffers on 2 nets, leaving setup at -1.9 ps and no pin over 160 ps in its electrical report. The stages after it have not been run on it.
 
 Stepping B
 ----------

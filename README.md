@@ -34,7 +34,7 @@ Open items:
 - Release 1.0: one `make signoff` from a clean checkout that signs off both steppings. Run signoff-5 fails both on signal slew (`signoff/pending`, `runs/signoff-5.rst`).
 - A's route stage repaired slew only ahead of its first repair round, and a later round's route left three nets over 160 ps. Three mends were tried and rejected: a faster driver (182.4 ps), slew repair in every round (setup -19.3 ps at global route), and B's slew session on global-route parasitics (the estimator stops with EST-0104 after its own sizing).
 - B's slew session mended the nets over 105 ps to 95 ps on A's wires, and the new route raised one by 23 ps and an untouched port by 15 ps. The session now touches every net over 95 ps and mends it to 85 ps (369 nets on signoff-5's start, judged as a session only); nothing checks slew after B's route.
-- A's route stage now mends the nets over 135 ps on global-route parasitics after its repair rounds (7 nets on signoff-5's layout; a fresh global route then read no net over 160 ps and setup -6.9 ps). Neither change has been routed.
+- A's route stage now mends the nets over 135 ps on global-route parasitics after its repair rounds. Run from signoff-5's clock tree, the stage's script mended 3 nets (1 resized driver, 4 buffers), left setup at -1.9 ps and no pin over 160 ps at global route. Neither change has been routed.
 - `signoff run --release`, `make views` and `make port-slack` have not run on the layouts of signoff-5.
 
 ## RTL freeze
