@@ -55,7 +55,9 @@ foreach net [$block getNets] {
   }
 }
 puts $summary [format "worst clock slew %.1f ps at %s" $clock_slew $worst_pin]
-puts $summary "slew, capacitance and fanout misses [sta::max_slew_violation_count], [sta::max_capacitance_violation_count], [sta::max_fanout_violation_count]"
+# sta::max_fanout_violation_count is left out: it stops OpenROAD with signal 11 in CheckFanouts on this layout,
+# which sets no fanout limit.
+puts $summary "slew and capacitance misses [sta::max_slew_violation_count], [sta::max_capacitance_violation_count]"
 close $summary
 
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \
