@@ -159,6 +159,26 @@ if {![info exists ::env(ECO_ROUTE)] || !$::env(ECO_ROUTE) || ($stage_cells == 0 
   exit
 }
 
+# A net on which an earlier try of this session's route stopped (DRT-1231, a pin without an access point; see
+# flow/eco_route.sh) loses its wires as well, so that the router draws it afresh.
+set unroute_file $build_dir/${prefix}_unroute.txt
+if {[file exists $unroute_file]} {
+  set handle [open $unroute_file r]
+  set unroute_pins [split [string trim [read $handle]] \n]
+  close $handle
+  foreach pin_name $unroute_pins {
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$slash < 1 || $inst eq "NULL"} { utl::error FLW 51 "$unroute_file: no instance for $pin_name" }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { utl::error FLW 52 "$unroute_file: no connected pin $pin_name" }
+    set net [$iterm getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    puts $summary "unrouted after DRT-1231 at $pin_name: [$net getName]"
+  }
+}
+
 # Every net is routed globally afresh, so that a net that an earlier session made has a guide. The detailed
 # router keeps the wires of the nets that have them.
 foreach {layer adjustment} $route_layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }

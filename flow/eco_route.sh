@@ -1,0 +1,19 @@
+#!/bin/bash
+# The routing session of an ECO (flow/eco.tcl with ECO_ROUTE=1). On a routed block the detailed router can stop
+# with DRT-1231 (a pin without an access point) on a net that the ECO did not touch. That net then loses its wires
+# as well, through ${ECO_PREFIX}_unroute.txt, and the session runs again from the same input, at most three times.
+set -o pipefail
+list=$BUILD_DIR/${ECO_PREFIX}_unroute.txt
+rm -f "$list"
+for try in 1 2 3 4; do
+  log=$BUILD_DIR/logs/${ECO_PREFIX}_route_$try.log
+  if ${OPENROAD:-openroad} -no_init -exit flow/eco.tcl 2>&1 | tee "$log"; then
+    exit 0
+  fi
+  pins=$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log" | tr -d '\\')
+  if [ -z "$pins" ] || [ $try -eq 4 ]; then
+    exit 1
+  fi
+  echo "$pins" >> "$list"
+  echo "eco_route: try $try stopped on DRT-1231 at $pins, whose net now loses its wires too; running again"
+done
