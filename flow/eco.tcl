@@ -168,6 +168,7 @@ if {[file exists $unroute_file]} {
   close $handle
   foreach pin_name $unroute_pins {
     set slash [string last / $pin_name]
+    # The router prints the database's names, in which Yosys's brackets keep their backslashes.
     set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
     if {$slash < 1 || $inst eq "NULL"} { utl::error FLW 51 "$unroute_file: no instance for $pin_name" }
     set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]

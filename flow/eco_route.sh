@@ -10,7 +10,7 @@ for try in 1 2 3 4; do
   if ${OPENROAD:-openroad} -no_init -exit flow/eco.tcl 2>&1 | tee "$log"; then
     exit 0
   fi
-  pins=$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log" | tr -d '\\')
+  pins=$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log")
   if [ -z "$pins" ] || [ $try -eq 4 ]; then
     exit 1
   fi
