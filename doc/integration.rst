@@ -62,7 +62,7 @@ A Liberty view written with several corners loaded takes the slow clock-to-outpu
 Power
 -----
 
-Static IR drop is budgeted at 2% of the supply on each rail at the slow corner. The block's own share is measured from feed points on its M9 straps, four points per micro-bump pad on a 50 um bump grid with the ground columns halfway between the supply columns (``signoff/wde.power.toml``). This feed is an assumption until the chip's bump map is known. Stepping A reads 1.51% on VDD and 1.52% on VSS at 97.3 mW (run signoff-4), which leaves the top about 0.5% for the drop above the bumps.
+Static IR drop is budgeted at 2% of the supply on each rail at the slow corner. The block's own share is measured from feed points on its M9 straps, four points per micro-bump pad on a 50 um bump grid with the ground columns halfway between the supply columns (``signoff/wde.power.toml``). This feed is an assumption until the chip's bump map is known. Stepping A reads 1.42% on VDD and 1.43% on VSS at 93.5 mW (run signoff-6; 1.51% and 1.52% at 97.3 mW in signoff-4), which leaves the top about 0.5% for the drop above the bumps.
 
 Steppings
 ---------

@@ -222,3 +222,12 @@ Each run is named in the table and, where it decided something, has its own reco
      - 0 router violations in A and B
      - A 13,130.5, B 13,147.5
      - A 105,178, B 105,352 (without fill and taps)
+   * - ``signoff-6`` (``signoff-6.rst``)
+     - one ``make signoff`` of both steppings from a clean checkout of commit 889d2d4, A to GDS and sign-off (SIGNOFF PASS at commit 9019558); B stopped in its detailed route (DRT-1231), no B layout
+     - A +11.2
+     - A 0
+     - A +2.2
+     - 0
+     - 0 router violations in A
+     - A 13,131.5
+     - A 105,184 (without fill and taps)

@@ -1,19 +1,19 @@
 name,figure,value
 wde,bench_row_cycles,1024
 wde,bench_stream_bits_per_weight,14.6813
-wde,cell_area_um2,13130.5
+wde,cell_area_um2,13131.5
 wde,core_area_um2,40178.3
 wde,die_area_um2,42037.1
 wde,excepted_endpoints,408
 wde,exceptions,15
-wde,hold_slack_ns,0.001306
+wde,hold_slack_ns,0.002214
 wde,max_delays_ns,11
 wde,period_ns,1
-wde,power_mw,93.4334
-wde,setup_slack_ns,0.007801
+wde,power_mw,93.4549
+wde,setup_slack_ns,0.011211
 wde,synth_cells,93461
 wde,timed_endpoints,47074
-wde,wire_length_um,610897
+wde,wire_length_um,613507
 wde_b,bench_row_cycles,1024
 wde_b,bench_stream_bits_per_weight,14.6813
 wde_b,cell_area_um2,13147.5

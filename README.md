@@ -4,38 +4,38 @@ Parnassus-WDE is the weight-decompression GEMV front end of an LLM decode accele
 
 ![routed layout](runs/layout.png)
 
-The final layout of run eco-3, the ECO stage of signoff-4 (`make picture`), with the standard cells coloured by unit and the macros outlined and named, and without fill, decap and tap cells. Registers take their unit from their names and the other cells from the cells that share their nets, and multiply-reduce includes the MACs of all eight lanes.
+The final layout of stepping A in run signoff-6 (`make picture`), with the standard cells coloured by unit and the macros outlined and named, and without fill, decap and tap cells. Registers take their unit from their names and the other cells from the cells that share their nets, and multiply-reduce includes the MACs of all eight lanes.
 
-Status: release 1.0 is not made. Stepping A was signed off on the layout of run signoff-4 (SIGNOFF PASS, 28 checks, commit 72f0ca4). The flow has since been shortened, and stepping B, the hold and slew ECO on A's routed layout, has its flow (`make eco-b`), its sign-off configuration (`signoff/wde_b.toml`) and its own bounds check. One `make signoff` of both steppings from a clean checkout of commit 23eacfc (run signoff-5) built A to GDS in 3 hours 9 minutes and B on it in 62 minutes, each with no router violation. Both sign-offs then failed on `electrical` alone, on signal slew: A on three nets at up to 195.2 ps against 160 ps, which the route stage's repair rounds left over the limit, and B on one net and one port at up to 117.4 ps against 110 ps, which its route raised after the slew session had mended them. Every other check of both steppings, and every own check, passed (`runs/signoff-5.rst`). The two misses stand in `signoff/pending`. The RTL is frozen (see below).
+Status: release 1.0 is not made. Stepping A signs off on the layout of run signoff-6, one `make signoff` from a clean checkout of commit 889d2d4 (SIGNOFF PASS, 28 checks, signed off at commit 9019558, whose only change, to the final summary, lets the final stage end): A reached GDS in 2 hours 45 minutes with no signal pin over 160 ps, setup +11.2 ps and hold +2.2 ps, and every own check of A passed (`runs/signoff-6.rst`). In the same run stepping B, the hold and slew ECO on A's routed layout, stopped in its detailed route on a pin without an access point (DRT-1231) on a flop that B had not touched, so B has no layout from this run and was not signed off. B's routing session now runs again with that pin's net unrouted (`flow/eco_route.sh`), which has not yet routed B to the end. B's last sign-off, in run signoff-5, failed on signal slew alone (`signoff/pending`). The RTL is frozen (see below).
 
 ## Targets
 
 | Target | Specification | Stepping A | Stepping B | Run |
 | --- | --- | --- | --- | --- |
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup WNS +9.7 ps (func), +5,043 ps (shift), TNS 0 (signoff-4); +7.8 ps, TNS 0 (signoff-5) | +7.8 ps (func), TNS 0 | signoff-4, signoff-5 |
-| Hold | 5 ps uncertainty (A), 10 ps (B), at SS and FF | worst +4.0 ps (FF, signoff-4); +1.3 ps (FF, signoff-5) | +3.9 ps (FF), +5.2 ps (SS) | signoff-4, signoff-5 |
-| Max transition | 160 ps signal (A), 110 ps (B), 80 ps clock | no signal violation, clock 54.6 ps (signoff-4); **missed** in signoff-5: 57 pins on three nets at up to 195.2 ps, clock 55.0 ps over 17,118 pins | **missed**: one net at up to 117.4 ps (FF) and the port `a_ready` at 110.35 ps; clock 55.1 ps | signoff-4, signoff-5 |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup WNS +11.2 ps (func), +5,082 ps (shift), TNS 0 | +7.8 ps (func), TNS 0 (signoff-5) | signoff-6, signoff-5 |
+| Hold | 5 ps uncertainty (A), 10 ps (B), at SS and FF | worst +2.2 ps (FF), +8.7 ps (SS) | +3.9 ps (FF), +5.2 ps (SS) (signoff-5) | signoff-6, signoff-5 |
+| Max transition | 160 ps signal (A), 110 ps (B), 80 ps clock | no signal pin over 160 ps; clock 69.2 ps over 17,118 pins (`make clock-slew`) | **missed** in signoff-5: one net at up to 117.4 ps (FF) and the port `a_ready` at 110.35 ps; clock 55.1 ps. Not judged since: signoff-6 stopped in B's route | signoff-6, signoff-5 |
 | Hold buffers (B) | under 10% of cell area | | 2.33% (every hold buffer, A's included) | signoff-5, `make eco-b-check` |
 | Disturbed instances (B) | at most 4% of A's instances | | 262 of 105,200 (0.25%): 174 added, 88 resized, 0 moved | signoff-5, `make eco-b-check` |
-| Row time | at most 1,040 cycles an 8,192-column row | 1,024 | same RTL | signoff-4, run `+case=workload` |
-| Stream density of the workload | 14.5 to 15 bits a weight | 14.681 | same RTL | signoff-4, run `+case=workload` |
+| Row time | at most 1,040 cycles an 8,192-column row | 1,024 | same RTL | signoff-6, run `+case=workload` |
+| Stream density of the workload | 14.5 to 15 bits a weight | 14.681 | same RTL | signoff-6, run `+case=workload` |
 | Lanes | 6 to 8, one weight a lane a cycle | 8 | 8 | `runs/lanes.txt` |
-| Cells | about 50,000 (estimate), ceiling 100,000 | 93,461 synthesized; 105,148 routed in signoff-4, 105,178 in signoff-5 (without fill and taps) | 105,352 routed | signoff-4, signoff-5 |
-| Starting utilization | 56% | 56.5% of the 40,178 um2 core at placement, 58.8% routed | 58.9% routed | place-4, eco-3, eco-b-1 |
+| Cells | about 50,000 (estimate), ceiling 100,000 | 93,461 synthesized; 105,184 routed (without fill and taps) | 105,352 routed (signoff-5) | signoff-6, signoff-5 |
+| Starting utilization | 56% | 56.5% of the 40,178 um2 core at placement, 58.8% routed | 58.9% routed (eco-b-1) | place-4, signoff-6, eco-b-1 |
 | Outline | about 2:1, fixed at RTL freeze; die at most 42,040 um2 | die 288.32 x 145.8 um (42,037 um2), core 284 x 141.48 um | A's (frozen) | place-4 |
-| SLVT share | at most 28% of cells | 0.91% (eco-3), 0.81% (signoff-5) | 0.91% (eco-b-1) | eco-3, signoff-5, eco-b-1, `flow/cell_mix.tcl` |
+| SLVT share | at most 28% of cells | 0.81% of 105,184 cells | 0.91% (eco-b-1) | signoff-6, eco-b-1, `flow/cell_mix.tcl` |
 | Port budgets | weight 400 ps, activation 450, result 500, ring 4,000 | met, worst setup slack +10.6 ps (result), hold +7.1 ps (ring, shift) | see `doc/integration.rst` | signoff-4, eco-b-1 |
-| Static IR drop | 2% per rail | 1.51% VDD, 1.52% VSS at 97.3 mW (signoff-4); worst rail 1.43% at 93.4 mW (signoff-5); an estimate, since the macros have only the stated powers and typical views | worst rail 1.43% at 93.4 mW (the same estimate) | signoff-4, signoff-5 |
+| Static IR drop | 2% per rail | worst rail 1.43% at 93.5 mW; an estimate, since the macros have only the stated powers and typical views | worst rail 1.43% at 93.4 mW (signoff-5, the same estimate) | signoff-6, signoff-5 |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 (survivors in `runs/mutants.rst`) | same RTL | mutants-5 |
 | Coverage | 90% of lines and branches | 98.9% of lines, 98.2% of branches | same RTL | mutants-5 |
 
 Open items:
 
-- Release 1.0: one `make signoff` from a clean checkout that signs off both steppings. Run signoff-5 fails both on signal slew (`signoff/pending`, `runs/signoff-5.rst`).
-- A's route stage repaired slew only ahead of its first repair round, and a later round's route left three nets over 160 ps. Three mends were tried and rejected: a faster driver (182.4 ps), slew repair in every round (setup -19.3 ps at global route), and B's slew session on global-route parasitics (the estimator stops with EST-0104 after its own sizing).
-- B's slew session mended the nets over 105 ps to 95 ps on A's wires, and the new route raised one by 23 ps and an untouched port by 15 ps. The session now touches every net over 95 ps and mends it to 85 ps (369 nets on signoff-5's start, judged as a session only); nothing checks slew after B's route.
-- A's route stage now mends the nets over 135 ps on global-route parasitics after its repair rounds. Run from signoff-5's clock tree, the stage's script mended 3 nets (1 resized driver, 4 buffers), left setup at -1.9 ps and no pin over 160 ps at global route. Neither change has been routed.
-- `signoff run --release`, `make views` and `make port-slack` have not run on the layouts of signoff-5.
+- Release 1.0: one `make signoff` from a clean checkout that signs off both steppings, then `signoff run --release` on both. Run signoff-6 signed off A and stopped in B's route (`runs/signoff-6.rst`).
+- B's route: the detailed router stopped on DRT-1231 on an untouched flop's scan enable pin. `flow/eco_route.sh` now runs the routing session again with that pin's net unrouted, at most three times. It has not yet routed B to the end.
+- B's slew: the slew session of signoff-6 touched every net over 95 ps and mended it to 85 ps (429 nets, 431 resized, 96 added cells), which gave its route 1,229 nets to draw against 248 in signoff-5. Whether B's 110 ps then holds after the route has not been measured; B's last sign-off (signoff-5) failed on it, and that row stays in `signoff/pending`.
+- The worst clock pin of A reads 69.2 ps at the slow corner in signoff-6 (the input of a leaf buffer behind lane 5's clock gate), against 55.0 ps in signoff-5, within the 80 ps limit; its cause has not been looked at.
+- `make port-slack` and `make views` for B have not run on the layouts of signoff-6, so the port budgets in `doc/integration.rst` remain those of signoff-4 and eco-b-1.
 
 ## RTL freeze
 
