@@ -14,6 +14,10 @@ for try in 1 2 3 4; do
   if [ -z "$pins" ] || [ $try -eq 4 ]; then
     exit 1
   fi
+  if [ -f "$list" ] && grep -qxFf <(echo "$pins") "$list"; then
+    echo "eco_route: try $try stopped again at a pin whose net had lost its wires: $pins"
+    exit 1
+  fi
   echo "$pins" >> "$list"
   echo "eco_route: try $try stopped on DRT-1231 at $pins, whose net now loses its wires too; running again"
 done
