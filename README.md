@@ -6,7 +6,7 @@ Parnassus-WDE is the weight-decompression GEMV front end of an LLM decode accele
 
 The final layout of stepping A in run signoff-6 (`make picture`), with the standard cells coloured by unit and the macros outlined and named, and without fill, decap and tap cells. Registers take their unit from their names and the other cells from the cells that share their nets, and multiply-reduce includes the MACs of all eight lanes.
 
-Status: release 1.0 is not made. Stepping A signs off on the layout of run signoff-6, one `make signoff` from a clean checkout of commit 889d2d4 (SIGNOFF PASS, 28 checks, signed off at commit 9019558, whose only change, to the final summary, lets the final stage end): A reached GDS in 2 hours 45 minutes with no signal pin over 160 ps, setup +11.2 ps and hold +2.2 ps, and every own check of A passed (`runs/signoff-6.rst`). In the same run stepping B, the hold and slew ECO on A's routed layout, stopped in its detailed route on a pin without an access point (DRT-1231) on a flop that B had not touched, so B has no layout from this run and was not signed off. B's routing session now runs again with that pin's net unrouted (`flow/eco_route.sh`), which has not yet routed B to the end. B's last sign-off, in run signoff-5, failed on signal slew alone (`signoff/pending`). The RTL is frozen (see below).
+Status: release 1.0 is not made. Stepping A signs off on the layout of run signoff-6, one `make signoff` from a clean checkout of commit 889d2d4 (SIGNOFF PASS, 28 checks, signed off at commit 9019558, whose only change, to the final summary, lets the final stage end): A reached GDS in 2 hours 45 minutes with no signal pin over 160 ps, setup +11.2 ps and hold +2.2 ps, and every own check of A passed (`runs/signoff-6.rst`). In the same run stepping B, the hold and slew ECO on A's routed layout, stopped in its detailed route on a pin without an access point (DRT-1231) on a flop that B had not touched, so B has no layout from this run and was not signed off. B's routing session now runs again with that pin's net unrouted (`flow/eco_route.sh`); run again so from the same input, with that net unrouted, B's route ended with 0 violations in 56 minutes, but B's final stage and sign-off have not run on it. B's last sign-off, in run signoff-5, failed on signal slew alone (`signoff/pending`). The RTL is frozen (see below).
 
 ## Targets
 
@@ -32,7 +32,7 @@ Status: release 1.0 is not made. Stepping A signs off on the layout of run signo
 Open items:
 
 - Release 1.0: one `make signoff` from a clean checkout that signs off both steppings, then `signoff run --release` on both. Run signoff-6 signed off A and stopped in B's route (`runs/signoff-6.rst`).
-- B's route: the detailed router stopped on DRT-1231 on an untouched flop's scan enable pin. `flow/eco_route.sh` now runs the routing session again with that pin's net unrouted, at most three times. It has not yet routed B to the end.
+- B's route: the detailed router stopped on DRT-1231 on an untouched flop's scan enable pin. `flow/eco_route.sh` now runs the routing session again with that pin's net unrouted, at most three times. Run from signoff-6's B input with that net unrouted, the session routed B with 0 violations (7,457, 599, 325, 9, 0) in 56 minutes; this retry has not yet run inside a `make signoff`.
 - B's slew: the slew session of signoff-6 touched every net over 95 ps and mended it to 85 ps (429 nets, 431 resized, 96 added cells), which gave its route 1,229 nets to draw against 248 in signoff-5. Whether B's 110 ps then holds after the route has not been measured; B's last sign-off (signoff-5) failed on it, and that row stays in `signoff/pending`.
 - The worst clock pin of A reads 69.2 ps at the slow corner in signoff-6 (the input of a leaf buffer behind lane 5's clock gate), against 55.0 ps in signoff-5, within the 80 ps limit; its cause has not been looked at.
 - `make port-slack` and `make views` for B have not run on the layouts of signoff-6, so the port budgets in `doc/integration.rst` remain those of signoff-4 and eco-b-1.
