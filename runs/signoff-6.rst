@@ -89,6 +89,6 @@ B's slew session on A's final layout (``eco_summary_slew.txt``), with the thresh
 
 The route then had 1,229 nets to draw, against 248 in signoff-5, and its first iteration left 7,362 violations (20 min 47 s), against 2,388. The second left 600 (19 min 49 s). Two minutes into the third, the router stopped with DRT-1231 on ``g_lane[0].u_lane.limit[65]$_DFFE_PP_/SE``. That flop and its nets were not touched by B; a neighbour's change or the new fill took its pin's last access point.
 
-Commit 4e1e362 runs B's routing session through ``flow/eco_route.sh``. When the router stops with DRT-1231, the script lists the pin, the session runs again from the same input, and the pin's net loses its wires before the global route, so the router draws it afresh; at most three times. The first trial of the session with that pin listed stopped on the list itself (FLW-0051): the script had stripped the backslashes of Yosys's escaped names, which the database keeps; commit 2c612e5 keeps the names as the router prints them. The routing session was then run by hand on this run's B input (``eco_shift_slow.odb``) with the pin listed, 19:06 to 20:03: the net ``net19163`` lost its wires, the session added the same 4 hold buffers (115 in B's sessions), and the router went 7,457, 599, 325, 9 and 0 violations, with no DRT-1231. The retry inside ``flow/eco_route.sh``, which lists the pin itself, was seen only on a stand-in router that fails every time: it listed the pin once and stopped when the same pin failed again. B's final stage and sign-off have not run on this route.
+Commit 4e1e362 runs B's routing session through ``flow/eco_route.sh``. When the router stops with DRT-1231, the script lists the pin, the session runs again from the same input, and the pin's net loses its wires before the global route, so the router draws it afresh; at most three times. The first trial of the session with that pin listed stopped on the list itself (FLW-0051): the script had stripped the backslashes of Yosys's escaped names, which the database keeps; commit 2c612e5 keeps the names as the router prints them. The routing session was then run by hand on this run's B input (``eco_shift_slow.odb``) with the pin listed, 19:06 to 20:03: the net ``net19163`` lost its wires, the session added the same 4 hold buffers (115 in B's sessions), and the router went 7,457, 599, 325, 9 and 0 violations, with no DRT-1231. The retry inside ``flow/eco_route.sh``, which lists the pin itself, was seen only on a stand-in router that fails every time: it listed the pin once and stopped when the same pin failed again. B's final stage on this route (by hand, 20:03 to 20:06) read setup +7.4 ps, TNS 0, hold +3.4 ps at the fast corner, worst clock slew 69.4 ps, and 26 slew misses. ``signoff run signoff/wde_b.toml --only electrical`` (no sign-off, 249 s) failed it: 26 pins over 110 ps at the slow corner, 12 at the typical and 1 at the fast one, worst ``u_ingress.low_first[25]$_DFF_P_/SE`` at 131.4 ps, 17 of the 26 on the scan enable pins of ingress flops, and ``place12068/A`` at 127.4 ps. Their nets were not looked at in this session.
 
 Not run in this run: B's final stage, GDS and sign-off, B's own checks, ``signoff run --release`` on either configuration, ``make port-slack``, and ``make views`` for B. ``make views`` for A ran as three sessions by hand (one corner each, 74 to 81 s, under 2 GB) beside B's first sessions.

@@ -6,7 +6,7 @@ Parnassus-WDE is the weight-decompression GEMV front end of an LLM decode accele
 
 The final layout of stepping A in run signoff-6 (`make picture`), with the standard cells coloured by unit and the macros outlined and named, and without fill, decap and tap cells. Registers take their unit from their names and the other cells from the cells that share their nets, and multiply-reduce includes the MACs of all eight lanes.
 
-Status: release 1.0 is not made. Stepping A signs off on the layout of run signoff-6, one `make signoff` from a clean checkout of commit 889d2d4 (SIGNOFF PASS, 28 checks, signed off at commit 9019558, whose only change, to the final summary, lets the final stage end): A reached GDS in 2 hours 45 minutes with no signal pin over 160 ps, setup +11.2 ps and hold +2.2 ps, and every own check of A passed (`runs/signoff-6.rst`). In the same run stepping B, the hold and slew ECO on A's routed layout, stopped in its detailed route on a pin without an access point (DRT-1231) on a flop that B had not touched, so B has no layout from this run and was not signed off. B's routing session now runs again with that pin's net unrouted (`flow/eco_route.sh`); run again so from the same input, with that net unrouted, B's route ended with 0 violations in 56 minutes, but B's final stage and sign-off have not run on it. B's last sign-off, in run signoff-5, failed on signal slew alone (`signoff/pending`). The RTL is frozen (see below).
+Status: release 1.0 is not made. Stepping A signs off on the layout of run signoff-6, one `make signoff` from a clean checkout of commit 889d2d4 (SIGNOFF PASS, 28 checks, signed off at commit 9019558, whose only change, to the final summary, lets the final stage end): A reached GDS in 2 hours 45 minutes with no signal pin over 160 ps, setup +11.2 ps and hold +2.2 ps, and every own check of A passed (`runs/signoff-6.rst`). In the same run stepping B, the hold and slew ECO on A's routed layout, stopped in its detailed route on a pin without an access point (DRT-1231) on a flop that B had not touched, so B has no layout from this run and was not signed off. B's routing session now runs again with that pin's net unrouted (`flow/eco_route.sh`); run again so from the same input, with that net unrouted, B's route ended with 0 violations in 56 minutes, and on that route B's final stage reads setup +7.4 ps and hold +3.4 ps, and `signoff run --only electrical` fails B on signal slew: 26 pins over 110 ps at the slow corner, worst 131.4 ps, most on the scan enable pins of ingress flops. B's last sign-off, in run signoff-5, failed on signal slew alone (`signoff/pending`). The RTL is frozen (see below).
 
 ## Targets
 
