@@ -81,7 +81,7 @@ $(B_DIR)/start.odb: $(BUILD_DIR)/final.odb FORCE
 	  { cp $< $@ && cp $(BUILD_DIR)/final.spef $(B_DIR)/eco_input.spef && cp $(BUILD_DIR)/final.v $(B_DIR)/start.v; },$(B_DIR))
 
 $(B_DIR)/eco.odb: $(B_DIR)/start.odb FORCE
-	$(call stage,b_eco,$< flow/eco_slew.tcl flow/eco.tcl flow/eco_route.sh flow/global_route.tcl flow/shift_mode.tcl $(FLOW_COMMON) \
+	$(call stage,b_eco,$< flow/eco_slew.tcl flow/eco.tcl flow/eco_route.sh flow/eco_swap.tcl flow/global_route.tcl flow/shift_mode.tcl $(FLOW_COMMON) \
 	  $(B_FUNC_SDC) constraints/wde_shift.sdc,ROUTE_THREADS=$(ROUTE_THREADS),\
 	  { ECO_INPUT=start.odb ECO_OUTPUT=slew.odb THREADS=$(BACKEND_THREADS) BUILD_DIR=$(B_DIR) \
 	    SDC_FILE="$(B_FUNC_SDC)" $(OPENROAD) -no_init -exit flow/eco_slew.tcl && \
@@ -90,7 +90,7 @@ $(B_DIR)/eco.odb: $(B_DIR)/start.odb FORCE
 	  $(B_HOLD) ECO_MODE=shift ECO_CORNER=slow ECO_INPUT=eco_func.odb ECO_OUTPUT=eco_shift_slow.odb \
 	    THREADS=$(BACKEND_THREADS) SDC_FILE="$(B_SHIFT_SDC)" $(OPENROAD) -no_init -exit flow/eco.tcl && \
 	  $(B_HOLD) ECO_MODE=shift ECO_CORNER=fast ECO_INPUT=eco_shift_slow.odb ECO_OUTPUT=eco.odb ECO_ROUTE=1 \
-	    THREADS=$(ROUTE_THREADS) SDC_FILE="$(B_SHIFT_SDC)" OPENROAD="$(OPENROAD)" flow/eco_route.sh; },$(B_DIR))
+	    THREADS=$(ROUTE_THREADS) SDC_FILE="$(B_SHIFT_SDC)" SWAP_SDC="$(B_FUNC_SDC)" OPENROAD="$(OPENROAD)" flow/eco_route.sh; },$(B_DIR))
 
 $(B_DIR)/final.odb: $(B_DIR)/eco.odb FORCE
 	$(call stage,b_final,$< flow/finish.tcl $(FLOW_COMMON) $(B_FUNC_SDC),,\

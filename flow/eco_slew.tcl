@@ -14,14 +14,19 @@ set_dont_use $dont_use_cells
 read_spef -corner slow $build_dir/eco_input.spef
 unset_case_analysis [get_ports scan_en]
 
-# Stepping B's signal slew limit is 110 ps. A touched net is routed again, and the new route raised one net from
-# 102 to 116 ps in eco-b-1 and one from 94.1 to 117.4 ps in signoff-5. A net that the session left alone rose from
-# 95.1 to 110.35 ps there (the port a_ready), as its neighbours were routed again. The session therefore touches
-# every net over 95 ps and mends it to 85 ps. On signoff-5's start that touched 369 nets (381 cells resized, 82
-# added, 1,069 nets to route again) against 83 nets at 105 and 95 ps, and setup rose from 7.8 to 15.7 ps.
+# Stepping B's signal slew limit is 110 ps. A net whose cells change footprint is routed again, and a new route
+# can read far more than the old wires: in run signoff-6, net13390 read 84.0 ps on A's wires after its driver was
+# sized up and 116.0 ps on its new route, and net12068, routed again only because a load was sized up, rose from
+# 83.7 to 127.4 ps. Each net over 95 ps is therefore mended first by a faster threshold flavour of its driver (RVT,
+# LVT, SLVT of the same cell), which shares the cell's layout, so that the net keeps its wires. Only a net that no
+# flavour brings back to 95 ps has its driver sized up or gets buffers, and so is routed again. The routed nets are
+# read again after B's route (flow/eco_swap.tcl).
 set limit 110.0
 set threshold 95.0
 set target 85.0
+# a flavour swap that leaves a net at the threshold or under is kept even where it misses the target, since it
+# keeps the net's wires
+set swap_keep $threshold
 set summary [open $report_dir/eco_summary_slew.txt w]
 
 # signal nets over the target
@@ -69,8 +74,41 @@ proc stronger_cells {master_name} {
   return [lmap candidate [lsort -unique -real -index 1 $candidates] {lindex $candidate 0}]
 }
 
+# the same cell in the faster threshold flavours, slowest first; they share the cell's layout
+proc faster_flavours {master_name} {
+  global dont_use_cells
+  if {![regexp {^(.+)_ASAP7_75t_(L|R|SL)$} $master_name -> base flavour]} { return {} }
+  set order {R L SL}
+  set cells {}
+  foreach other [lrange $order [expr {[lsearch $order $flavour] + 1}] end] {
+    set name ${base}_ASAP7_75t_$other
+    if {[get_lib_cells -quiet */$name] eq ""} continue
+    set barred 0
+    foreach pattern $dont_use_cells {
+      if {[string match $pattern $name]} { set barred 1 }
+    }
+    if {!$barred} { lappend cells $name }
+  }
+  return $cells
+}
+
+# whether two cells differ only in threshold flavour
+proc same_layout {a b} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $a {} a
+  regsub {_ASAP7_75t_(L|R|SL)$} $b {} b
+  return [expr {$a eq $b}]
+}
+
 array set master_before {}
 foreach inst [$block getInsts] { set master_before([$inst getName]) [[$inst getMaster] getName] }
+
+# whether a cell is new, or has a cell of another layout than in A; only such cells move and lose their wires
+proc relaid {inst} {
+  global master_before
+  set name [$inst getName]
+  if {![info exists master_before($name)]} { return 1 }
+  return [expr {![same_layout $master_before($name) [[$inst getMaster] getName]]}]
+}
 
 # The global router follows every edit from here on, so that the new nets get guides. The legalizer is run once
 # on the legal placement first, as in flow/eco.tcl.
@@ -82,11 +120,13 @@ set before [slow_nets $threshold]
 puts $summary "signal nets over $threshold ps at the slow corner: [llength $before], mended to $target ps"
 puts $summary [format "  %-48s %8s %8s  %s" net before after driver]
 
-# drivers sized up
-# Each driver steps up its own family until every load of the net is under the target. A driver that no size
-# mends keeps its size, and its net is listed with those driven by a macro or a port.
+# drivers swapped or sized up
+# Each driver first tries the faster flavours of its own cell. The first that brings every load of the net under
+# the target is kept, or else the best one if it reaches swap_keep. Otherwise the driver steps up its own family
+# until the target is reached; where no size reaches it, the driver keeps its cell, and its net is listed with
+# those driven by a macro or a port.
 proc size_drivers {nets} {
-  global summary target
+  global summary target swap_keep
   set resized {}
   foreach entry $nets {
     lassign $entry net slew
@@ -101,14 +141,33 @@ proc size_drivers {nets} {
     set inst [$driver getInst]
     set original [[$inst getMaster] getName]
     set now $slew
-    foreach cell [stronger_cells $original] {
+    # flavours first: the first that reaches the target, or else the best one if it reaches swap_keep
+    set best_swap ""
+    set best_swap_slew $slew
+    foreach cell [faster_flavours $original] {
       replace_cell [$inst getName] $cell
       set now [worst_load_slew $net]
+      if {$now < $best_swap_slew} {
+        set best_swap $cell
+        set best_swap_slew $now
+      }
       if {$now <= $target} break
     }
-    if {$now > $target} {
-      replace_cell [$inst getName] $original
+    if {$best_swap ne "" && $best_swap_slew <= $swap_keep} {
+      replace_cell [$inst getName] $best_swap
+      set now $best_swap_slew
+    } else {
+      # then the stronger sizes of the driver's own flavour, which change its layout
       set now $slew
+      foreach cell [stronger_cells $original] {
+        replace_cell [$inst getName] $cell
+        set now [worst_load_slew $net]
+        if {$now <= $target} break
+      }
+      if {$now > $target} {
+        replace_cell [$inst getName] $original
+        set now $slew
+      }
     }
     set final [[$inst getMaster] getName]
     if {$final ne $original} { lappend resized $inst }
@@ -127,11 +186,10 @@ puts $summary "signal nets over $threshold ps after sizing: [llength $after]"
 source $platform_dir/setRC.tcl
 repair_design -slew_margin [expr {100.0 * (1.0 - $threshold / $limit)}] -cap_margin 0
 
-# Every net on a new or resized cell is routed afresh, so those nets are held to the target as well.
+# Every net on a new or re-laid cell is routed afresh, so those nets are held to the target as well.
 set touched {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName]} continue
+  if {![relaid $inst]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
@@ -142,11 +200,12 @@ foreach inst [$block getInsts] {
 size_drivers [lsort -unique -index 0 $touched]
 
 # A touched net that its driver can't bring to the target gets a buffer beside the driver, which is then sized
-# the same way, so that a weak gate (an OR5x2 on ring_word[251], say) drives only that buffer.
+# the same way, so that a weak gate (an OR5x2 on ring_word[251], say) drives only that buffer. A buffer or an
+# inverter gets none: in run signoff-6 a BUFx4 was put beside a BUFx16f (net19358, a scan enable net routed again
+# because a load was sized up), and the net read 131.4 ps routed against 93.5 ps before.
 set index 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName]} continue
+  if {![relaid $inst]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [worst_load_slew $net] <= $target} continue
@@ -155,6 +214,7 @@ foreach inst [$block getInsts] {
       if {[$candidate isOutputSignal]} { set driver $candidate }
     }
     if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} continue
+    if {[regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} continue
     lassign [$driver getAvgXY] found x y
     set net_name [$net getName]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $net_name] \
@@ -185,15 +245,16 @@ puts $summary "signal nets over $threshold ps at the end: [llength $after]"
 # changed cells
 set added {}
 set resized {}
+set swapped {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![info exists master_before($name)]} {
     lappend added $inst
   } elseif {$master_before($name) ne [[$inst getMaster] getName]} {
-    lappend resized $inst
+    if {[relaid $inst]} { lappend resized $inst } else { lappend swapped $inst }
   }
 }
-puts $summary "added cells [llength $added], resized cells [llength $resized]"
+puts $summary "added cells [llength $added], resized cells [llength $resized], flavour swaps [llength $swapped]"
 set resized [concat $resized $added]
 set over {}
 foreach inst $resized {
@@ -204,8 +265,8 @@ foreach inst $resized {
 }
 puts $summary "nets routed again over $target ps: [llength [lsort -unique $over]] [lsort -unique $over]"
 
-# Only the resized cells move in legalization, and every net on a resized cell loses its wires, since its pin
-# shapes changed.
+# Only the new and re-laid cells move in legalization, and every net on them loses its wires, since its pin
+# shapes changed. A flavour swap keeps its place and its wires.
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $resized} { $inst setPlacementStatus LOCKED }
 }
