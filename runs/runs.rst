@@ -231,3 +231,12 @@ Each run is named in the table and, where it decided something, has its own reco
      - 0 router violations in A
      - A 13,131.5
      - A 105,184 (without fill and taps)
+   * - ``signoff-7`` (``signoff-7.rst``)
+     - one ``make signoff`` of both steppings from a clean checkout of commit 5591035, moved to 678b8b3 before B; A to GDS on a layout equal to signoff-6's (signed off there); B to GDS after one DRT-1231 retry, stopped before sign-off for the session's time
+     - A +11.2, B +12.9
+     - A 0, B 0
+     - A +2.2, B +4.1
+     - 0
+     - 0 router violations in A and B
+     - A 13,131.5
+     - A 105,184 (without fill and taps)

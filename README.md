@@ -6,17 +6,17 @@ Parnassus-WDE is the weight-decompression GEMV front end of an LLM decode accele
 
 The final layout of stepping A in run signoff-6 (`make picture`), with the standard cells coloured by unit and the macros outlined and named, and without fill, decap and tap cells. Registers take their unit from their names and the other cells from the cells that share their nets, and multiply-reduce includes the MACs of all eight lanes.
 
-Status: release 1.0 is not made. Stepping A signs off on the layout of run signoff-6, one `make signoff` from a clean checkout of commit 889d2d4 (SIGNOFF PASS, 28 checks, signed off at commit 9019558, whose only change, to the final summary, lets the final stage end): A reached GDS in 2 hours 45 minutes with no signal pin over 160 ps, setup +11.2 ps and hold +2.2 ps, and every own check of A passed (`runs/signoff-6.rst`). In the same run stepping B, the hold and slew ECO on A's routed layout, stopped in its detailed route on a pin without an access point (DRT-1231) on a flop that B had not touched, so B has no layout from this run and was not signed off. B's routing session now runs again with that pin's net unrouted (`flow/eco_route.sh`); run again so from the same input, with that net unrouted, B's route ended with 0 violations in 56 minutes, and on that route B's final stage reads setup +7.4 ps and hold +3.4 ps, and `signoff run --only electrical` fails B on signal slew: 26 pins over 110 ps at the slow corner, worst 131.4 ps, most on the scan enable pins of ingress flops. B's last sign-off, in run signoff-5, failed on signal slew alone (`signoff/pending`). The RTL is frozen (see below).
+Status: release 1.0 is not made. Run signoff-7, one `make signoff` from a clean checkout (commit 5591035, moved to 678b8b3 before any stage that 678b8b3 changes), rebuilt stepping A to GDS in 3 hours 3 minutes on a layout equal to signoff-6's (same DEF, netlist and parasitics), which signs off (SIGNOFF PASS, 28 checks, setup +11.2 ps, hold +2.2 ps, `runs/signoff-6.rst`). Stepping B, the hold and slew ECO on A's routed layout, now keeps most nets on A's wires by swapping drivers to a faster threshold flavour, and reads slew again on its own route (`flow/eco_swap.tcl`). In signoff-7 B's route stopped once more on DRT-1231 at the same untouched flop, and `flow/eco_route.sh` routed it on its second try with 0 violations. B's final stage reads setup +12.9 ps and hold +4.1 ps, and 4 pins over B's 110 ps signal slew limit, worst 116.3 ps (against 26, worst 131.4 ps, on signoff-6's B). B's slew limit has now been missed on four layouts by three different means, so it stays in `signoff/pending` with its best figure, and B is not signed off (`runs/signoff-7.rst`). The RTL is frozen (see below).
 
 ## Targets
 
 | Target | Specification | Stepping A | Stepping B | Run |
 | --- | --- | --- | --- | --- |
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup WNS +11.2 ps (func), +5,082 ps (shift), TNS 0 | +7.8 ps (func), TNS 0 (signoff-5) | signoff-6, signoff-5 |
-| Hold | 5 ps uncertainty (A), 10 ps (B), at SS and FF | worst +2.2 ps (FF), +8.7 ps (SS) | +3.9 ps (FF), +5.2 ps (SS) (signoff-5) | signoff-6, signoff-5 |
-| Max transition | 160 ps signal (A), 110 ps (B), 80 ps clock | no signal pin over 160 ps; clock 69.2 ps over 17,118 pins (`make clock-slew`) | **missed** in signoff-5: one net at up to 117.4 ps (FF) and the port `a_ready` at 110.35 ps; clock 55.1 ps. Not judged since: signoff-6 stopped in B's route | signoff-6, signoff-5 |
-| Hold buffers (B) | under 10% of cell area | | 2.33% (every hold buffer, A's included) | signoff-5, `make eco-b-check` |
-| Disturbed instances (B) | at most 4% of A's instances | | 262 of 105,200 (0.25%): 174 added, 88 resized, 0 moved | signoff-5, `make eco-b-check` |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup WNS +11.2 ps (func), +5,082 ps (shift), TNS 0 | +12.9 ps (func), TNS 0 (flow's final report, signoff-7) | signoff-6, signoff-7 |
+| Hold | 5 ps uncertainty (A), 10 ps (B), at SS and FF | worst +2.2 ps (FF), +8.7 ps (SS) | +4.1 ps (FF), +5.0 ps (SS) (flow's final report, signoff-7) | signoff-6, signoff-7 |
+| Max transition | 160 ps signal (A), 110 ps (B), 80 ps clock | no signal pin over 160 ps; clock 69.2 ps over 17,118 pins (`make clock-slew`) | **missed**: 4 pins over 110 ps, worst 116.3 ps (`place12214/A`); clock 69.4 ps (flow's final report) | signoff-6, signoff-7 |
+| Hold buffers (B) | under 10% of cell area | | 2.30% (every hold buffer, A's included) | signoff-7, `flow/eco_b_check.tcl` |
+| Disturbed instances (B) | at most 4% of A's instances | | 576 of 105,206 (0.55%): 152 added, 424 resized (the slew session reported 358 threshold-flavour swaps and 64 resized cells, the swap session 4 swaps), 0 moved | signoff-7, `flow/eco_b_check.tcl` |
 | Row time | at most 1,040 cycles an 8,192-column row | 1,024 | same RTL | signoff-6, run `+case=workload` |
 | Stream density of the workload | 14.5 to 15 bits a weight | 14.681 | same RTL | signoff-6, run `+case=workload` |
 | Lanes | 6 to 8, one weight a lane a cycle | 8 | 8 | `runs/lanes.txt` |
@@ -31,11 +31,11 @@ Status: release 1.0 is not made. Stepping A signs off on the layout of run signo
 
 Open items:
 
-- Release 1.0: one `make signoff` from a clean checkout that signs off both steppings, then `signoff run --release` on both. Run signoff-6 signed off A and stopped in B's route (`runs/signoff-6.rst`).
-- B's route: the detailed router stopped on DRT-1231 on an untouched flop's scan enable pin. `flow/eco_route.sh` now runs the routing session again with that pin's net unrouted, at most three times. Run from signoff-6's B input with that net unrouted, the session routed B with 0 violations (7,457, 599, 325, 9, 0) in 56 minutes; this retry has not yet run inside a `make signoff`.
-- B's slew: the slew session of signoff-6 touched every net over 95 ps and mended it to 85 ps (429 nets, 431 resized, 96 added cells), which gave its route 1,229 nets to draw against 248 in signoff-5. Whether B's 110 ps then holds after the route has not been measured; B's last sign-off (signoff-5) failed on it, and that row stays in `signoff/pending`.
-- The worst clock pin of A reads 69.2 ps at the slow corner in signoff-6 (the input of a leaf buffer behind lane 5's clock gate), against 55.0 ps in signoff-5, within the 80 ps limit; its cause has not been looked at.
-- `make port-slack` and `make views` for B have not run on the layouts of signoff-6, so the port budgets in `doc/integration.rst` remain those of signoff-4 and eco-b-1.
+- Release 1.0: one `make signoff` from a clean checkout that signs off both steppings, then `signoff run --release` on both, `make views` and `make port-slack`. Run signoff-7 built both steppings to GDS but had no time left in its session for the sign-off runs (`runs/signoff-7.rst`); A's layout, equal to signoff-6's, signs off. Since B's slew limit is now missed by three means, the release is to go on from the best routed B with that row in `signoff/pending`, and `--release` fails on an open row.
+- B's slew (`signoff/pending`): 4 pins over 110 ps after B's route in signoff-7, worst 116.3 ps. Three of their drivers were already SLVT from the slew session, which reads the slow corner on A's wires; the swap session after the route reads all three corners. Whether the rise comes from another corner or from changed wires was not looked at. A mend needs larger drivers or buffers and another detailed route (about 50 minutes).
+- B's route stops on DRT-1231 at the same untouched flop (`g_lane[0].u_lane.limit[65]$_DFFE_PP_/SE`) on this A layout, in signoff-6 and signoff-7, and `flow/eco_route.sh` routes it at the second try; the stopped try costs about 45 minutes.
+- The worst clock pin of A reads 69.2 ps at the slow corner in signoff-6, against 55.0 ps in signoff-5, within the 80 ps limit. It is the input of `clkbuf_leaf_2` behind lane 5's clock gate: the tree builder hung 19 leaf buffers (31 fF, 19.3 fF of it wire) on one `BUFx12f`, and this input lies 15 um west of the driver while the other 18 lie east and north of it (read from signoff-6's final database and parasitics at the slow corner). The tree was not changed for it.
+- `make port-slack` and `make views` for B have not run on the layouts of signoff-6 or signoff-7, so the port budgets in `doc/integration.rst` remain those of signoff-4 and eco-b-1.
 
 ## RTL freeze
 
