@@ -69,7 +69,7 @@ The second try added the same hold buffers, routed the listed net afresh and end
     net17371   106.6           place17372 BUFx2_SL
   after: setup wns 12.9 ps, hold wns 4.1 ps; 4 nets over 110 ps
 
-Against signoff-6's B (26 pins over 110 ps at the slow corner, worst 131.4 ps), the flavour swaps of the slew session and the swap session leave four nets over B's 110 ps, worst ``net12214`` at 116.3 ps. Four of the eight nets (``net12214``, ``net12574``, ``net12916``, ``net17371``) had had their drivers swapped to SLVT by the slew session, which read them at 88.9, 86.6, 92.8 and 91.8 ps on A's wires at the slow corner alone, so their drivers have no faster flavour left. The swap session reads the worst of the three corners on the routed wires; whether their rise of 15 to 27 ps comes from another corner or from wires changed by the route was not looked at in this run. Mending them needs a larger driver or a buffer, which moves pins, and so another route after B's route: about 50 minutes, since every detailed route here sweeps the whole die.
+Against signoff-6's B (26 pins over 110 ps at the slow corner, worst 131.4 ps), the flavour swaps of the slew session and the swap session leave four nets over B's 110 ps, worst ``net12214`` at 116.3 ps. Four of the eight nets (``net12214``, ``net12574``, ``net12916``, ``net17371``) had had their drivers swapped to SLVT by the slew session, which read them at 88.9, 86.6, 92.8 and 91.8 ps on A's wires at the slow corner alone, so their drivers have no faster flavour left. The swap session reads the worst of the three corners on the routed wires; sign-off reads all four misses at the slow corner (below), the corner at which the slew session read them, so their rise of 15 to 27 ps comes from the route, on their own wires or ahead of their drivers; which of the two was not looked at in this run. Mending them needs a larger driver or a buffer, which moves pins, and so another route after B's route: about 50 minutes, since every detailed route here sweeps the whole die.
 
 B's final stage (``final_summary.txt``; excerpts in ``runs/reports/signoff-7_wde_b.txt``; the functional mode, slow and fast corners in one session):
 
@@ -92,7 +92,7 @@ Sign-off
 
 B reached GDS at 01:51, 5 hours 20 minutes into the run, which left no time in the session for the two sign-off runs (47 minutes side by side). The make run was stopped as it started them. In their place ran, from the same checkout:
 
-- ``signoff run signoff/wde_b.toml -j 12 --only electrical,slack --out build/signoff/wde_b_partial`` (no sign-off): PARTIAL_TBD
+- ``signoff run signoff/wde_b.toml -j 12 --only electrical,slack --out build/signoff/wde_b_partial`` (no sign-off, 8 min 41 s; ``runs/reports/signoff-7_wde_b_partial.txt``): ``slack`` passed all 36 items (setup +12.88 ps, hold +4.1 ps), and ``electrical`` failed on slew at the slow corner alone, 4 pins in each mode, worst ``place12214/A`` at 116.3 ps and ``place12068/A`` at 113.6 ps; the typical and fast corners passed
 - B's own checks by their commands, not through make: ``flow/eco_b_check.tcl`` passed (disturbed 576 of 105,206 instances, 0.55%: 152 added, 424 resized, 0 moved; hold and delay buffers 2.30% of the standard cell area; 0 of 22 macros moved), and ``flow/clock_slew.sh`` on B passed (17,118 pins in each of six sessions, worst 69.4 ps at the slow corner, 0 over 80 ps). Their runs on broken copies (``eco-b-check-bad``) were not run, since make would have started B's ECO again (below)
 
 A's sign-off was not run again, since A's layout is that of signoff-6. ``--record`` was not run for either stepping, so ``runs/signoff.csv`` keeps signoff-6's A and signoff-5's B. Not run: the full sign-off of B, ``signoff run --release``, ``make views`` and ``make port-slack`` on these layouts, and A's own checks.

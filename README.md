@@ -6,7 +6,7 @@ Parnassus-WDE is the weight-decompression GEMV front end of an LLM decode accele
 
 The final layout of stepping A in run signoff-6 (`make picture`), with the standard cells coloured by unit and the macros outlined and named, and without fill, decap and tap cells. Registers take their unit from their names and the other cells from the cells that share their nets, and multiply-reduce includes the MACs of all eight lanes.
 
-Status: release 1.0 is not made. Run signoff-7, one `make signoff` from a clean checkout (commit 5591035, moved to 678b8b3 before any stage that 678b8b3 changes), rebuilt stepping A to GDS in 3 hours 3 minutes on a layout equal to signoff-6's (same DEF, netlist and parasitics), which signs off (SIGNOFF PASS, 28 checks, setup +11.2 ps, hold +2.2 ps, `runs/signoff-6.rst`). Stepping B, the hold and slew ECO on A's routed layout, now keeps most nets on A's wires by swapping drivers to a faster threshold flavour, and reads slew again on its own route (`flow/eco_swap.tcl`). In signoff-7 B's route stopped once more on DRT-1231 at the same untouched flop, and `flow/eco_route.sh` routed it on its second try with 0 violations. B's final stage reads setup +12.9 ps and hold +4.1 ps, and 4 pins over B's 110 ps signal slew limit, worst 116.3 ps (against 26, worst 131.4 ps, on signoff-6's B). B's slew limit has now been missed on four layouts by three different means, so it stays in `signoff/pending` with its best figure, and B is not signed off (`runs/signoff-7.rst`). The RTL is frozen (see below).
+Status: release 1.0 is not made. Run signoff-7, one `make signoff` from a clean checkout (commit 5591035, moved to 678b8b3 before any stage that 678b8b3 changes), rebuilt stepping A to GDS in 3 hours 3 minutes on a layout equal to signoff-6's (same DEF, netlist and parasitics), which signs off (SIGNOFF PASS, 28 checks, setup +11.2 ps, hold +2.2 ps, `runs/signoff-6.rst`). Stepping B, the hold and slew ECO on A's routed layout, now keeps most nets on A's wires by swapping drivers to a faster threshold flavour, and reads slew again on its own route (`flow/eco_swap.tcl`). In signoff-7 B's route stopped once more on DRT-1231 at the same untouched flop, and `flow/eco_route.sh` routed it on its second try with 0 violations. B's final stage reads setup +12.9 ps and hold +4.1 ps, and 4 pins over B's 110 ps signal slew limit, worst 116.3 ps (against 26, worst 131.4 ps, on signoff-6's B); `signoff run --only electrical,slack` on it passes slack and fails electrical on those 4 pins at the slow corner. B's slew limit has now been missed on four layouts by three different means, so it stays in `signoff/pending` with its best figure, and B is not signed off (`runs/signoff-7.rst`). The RTL is frozen (see below).
 
 ## Targets
 
@@ -32,7 +32,7 @@ Status: release 1.0 is not made. Run signoff-7, one `make signoff` from a clean 
 Open items:
 
 - Release 1.0: one `make signoff` from a clean checkout that signs off both steppings, then `signoff run --release` on both, `make views` and `make port-slack`. Run signoff-7 built both steppings to GDS but had no time left in its session for the sign-off runs (`runs/signoff-7.rst`); A's layout, equal to signoff-6's, signs off. Since B's slew limit is now missed by three means, the release is to go on from the best routed B with that row in `signoff/pending`, and `--release` fails on an open row.
-- B's slew (`signoff/pending`): 4 pins over 110 ps after B's route in signoff-7, worst 116.3 ps. Three of their drivers were already SLVT from the slew session, which reads the slow corner on A's wires; the swap session after the route reads all three corners. Whether the rise comes from another corner or from changed wires was not looked at. A mend needs larger drivers or buffers and another detailed route (about 50 minutes).
+- B's slew (`signoff/pending`): 4 pins over 110 ps after B's route in signoff-7, worst 116.3 ps. Three of their drivers were already SLVT from the slew session, which read them at 86.6 to 92.8 ps at the slow corner on A's wires; sign-off reads the misses at the slow corner alone (`signoff run --only electrical,slack`, which passes slack), so the rise comes from B's route, on the nets' own wires or ahead of their drivers, which was not looked at. A mend needs larger drivers or buffers and another detailed route (about 50 minutes).
 - B's route stops on DRT-1231 at the same untouched flop (`g_lane[0].u_lane.limit[65]$_DFFE_PP_/SE`) on this A layout, in signoff-6 and signoff-7, and `flow/eco_route.sh` routes it at the second try; the stopped try costs about 45 minutes.
 - The worst clock pin of A reads 69.2 ps at the slow corner in signoff-6, against 55.0 ps in signoff-5, within the 80 ps limit. It is the input of `clkbuf_leaf_2` behind lane 5's clock gate: the tree builder hung 19 leaf buffers (31 fF, 19.3 fF of it wire) on one `BUFx12f`, and this input lies 15 um west of the driver while the other 18 lie east and north of it (read from signoff-6's final database and parasitics at the slow corner). The tree was not changed for it.
 - `make port-slack` and `make views` for B have not run on the layouts of signoff-6 or signoff-7, so the port budgets in `doc/integration.rst` remain those of signoff-4 and eco-b-1.
