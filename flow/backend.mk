@@ -82,7 +82,7 @@ $(B_DIR)/start.odb: $(BUILD_DIR)/final.odb FORCE
 
 $(B_DIR)/eco.odb: $(B_DIR)/start.odb FORCE
 	$(call stage,b_eco,$< flow/eco_slew.tcl flow/eco.tcl flow/eco_route.sh flow/eco_swap.tcl flow/global_route.tcl flow/shift_mode.tcl $(FLOW_COMMON) \
-	  $(B_FUNC_SDC) constraints/wde_shift.sdc,ROUTE_THREADS=$(ROUTE_THREADS),\
+	  $(B_FUNC_SDC) constraints/wde_shift.sdc eco/eco_b_hold_unroute.txt,ROUTE_THREADS=$(ROUTE_THREADS),\
 	  { ECO_INPUT=start.odb ECO_OUTPUT=slew.odb THREADS=$(BACKEND_THREADS) BUILD_DIR=$(B_DIR) \
 	    SDC_FILE="$(B_FUNC_SDC)" $(OPENROAD) -no_init -exit flow/eco_slew.tcl && \
 	  $(B_HOLD) ECO_MODE=func ECO_INPUT=slew.odb ECO_OUTPUT=eco_func.odb THREADS=$(BACKEND_THREADS) \

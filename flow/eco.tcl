@@ -159,7 +159,7 @@ if {![info exists ::env(ECO_ROUTE)] || !$::env(ECO_ROUTE) || ($stage_cells == 0 
   exit
 }
 
-# A net on which an earlier try of this session's route stopped (DRT-1231, a pin without an access point; see
+# A net on which an earlier try or run of this route stopped (DRT-1231, a pin without an access point; see
 # flow/eco_route.sh) loses its wires as well, so that the router draws it afresh.
 set unroute_file $build_dir/${prefix}_unroute.txt
 if {[file exists $unroute_file]} {
@@ -180,10 +180,11 @@ if {[file exists $unroute_file]} {
   }
 }
 
-# Every net is routed globally afresh, so that a net that an earlier session made has a guide. The detailed
-# router keeps the wires of the nets that have them.
-foreach {layer adjustment} $route_layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
-global_route -allow_congestion
+# No net is routed globally afresh: each session's incremental global route has given the nets that it made or
+# changed a guide, and every other net keeps the guide and the wires of the layout that the stage started from.
+# A global route of every net drew new guides for all of them, and the detailed router then moved most nets off
+# their wires: in run signoff-7, 75,086 of B's 105,349 nets changed length, and a 63 um net that A had carried on
+# M6 and M7 came back on M2 to M4, 30 ps slower at its far load.
 set fill_cells {}
 foreach flavour $vt_flavours {
   foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {

@@ -6,6 +6,13 @@
 set -o pipefail
 list=$BUILD_DIR/${ECO_PREFIX}_unroute.txt
 rm -f "$list"
+# Pins at which the router stopped on this layout before lose their nets' wires from the first try on: on A's
+# layout of runs signoff-6 and signoff-7, B's route stopped at the same flop after about 45 minutes each time.
+seed=eco/${ECO_PREFIX}_unroute.txt
+if [ -f "$seed" ]; then
+  cp "$seed" "$list"
+  echo "eco_route: nets of the pins in $seed lose their wires from the first try"
+fi
 for try in 1 2 3 4; do
   log=$BUILD_DIR/logs/${ECO_PREFIX}_route_$try.log
   if ${OPENROAD:-openroad} -no_init -exit flow/eco.tcl 2>&1 | tee "$log"; then
