@@ -81,7 +81,7 @@ $(B_DIR)/start.odb: $(BUILD_DIR)/final.odb FORCE
 	  { cp $< $@ && cp $(BUILD_DIR)/final.spef $(B_DIR)/eco_input.spef && cp $(BUILD_DIR)/final.v $(B_DIR)/start.v; },$(B_DIR))
 
 $(B_DIR)/eco.odb: $(B_DIR)/start.odb FORCE
-	$(call stage,b_eco,$< flow/eco_slew.tcl flow/eco.tcl flow/eco_route.sh flow/eco_swap.tcl flow/global_route.tcl flow/shift_mode.tcl $(FLOW_COMMON) \
+	$(call stage,b_eco,$< flow/eco_slew.tcl flow/eco.tcl flow/eco_route.sh flow/eco_swap.tcl flow/extract.tcl flow/global_route.tcl flow/shift_mode.tcl $(FLOW_COMMON) \
 	  $(B_FUNC_SDC) constraints/wde_shift.sdc eco/eco_b_hold_unroute.txt,ROUTE_THREADS=$(ROUTE_THREADS),\
 	  { ECO_INPUT=start.odb ECO_OUTPUT=slew.odb THREADS=$(BACKEND_THREADS) BUILD_DIR=$(B_DIR) \
 	    SDC_FILE="$(B_FUNC_SDC)" $(OPENROAD) -no_init -exit flow/eco_slew.tcl && \

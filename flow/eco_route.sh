@@ -1,5 +1,6 @@
 #!/bin/bash
-# The routing session of an ECO (flow/eco.tcl with ECO_ROUTE=1), then the slew session on the routed wires
+# The routing session of an ECO (flow/eco.tcl with ECO_ROUTE=1), then the extraction of the routed layout and the
+# slew session on the routed wires
 # (flow/eco_swap.tcl, with SWAP_SDC, the functional constraints). On a routed block the detailed router can stop
 # with DRT-1231 (a pin without an access point) on a net that the ECO did not touch. That net then loses its wires
 # as well, through ${ECO_PREFIX}_unroute.txt, and the session runs again from the same input, at most three times.
@@ -16,6 +17,8 @@ fi
 for try in 1 2 3 4; do
   log=$BUILD_DIR/logs/${ECO_PREFIX}_route_$try.log
   if ${OPENROAD:-openroad} -no_init -exit flow/eco.tcl 2>&1 | tee "$log"; then
+    EXTRACT_DB=$BUILD_DIR/$ECO_OUTPUT EXTRACT_SPEF=$BUILD_DIR/swap_input.spef \
+      ${OPENROAD:-openroad} -no_init -exit flow/extract.tcl 2>&1 | tee "$BUILD_DIR/logs/${ECO_PREFIX}_extract.log" || exit 1
     SWAP_DB=$ECO_OUTPUT SDC_FILE="${SWAP_SDC:-constraints/wde_func.sdc eco/wde_b.sdc}" \
       ${OPENROAD:-openroad} -no_init -exit flow/eco_swap.tcl 2>&1 | tee "$BUILD_DIR/logs/${ECO_PREFIX}_swap.log"
     exit $?

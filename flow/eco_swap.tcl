@@ -8,14 +8,16 @@ source $flow_dir/setup.tcl
 # Stepping B's last session: signal slew on the routed wires, mended by threshold flavour alone.
 # B's route draws every net on a new or resized cell afresh, and a new route read up to 32 ps more than the old
 # wires that the slew session judged (net13390: 84.0 ps on A's wires after sizing, 116.0 ps routed, run signoff-6).
-# This session extracts the routed layout, reads the slew at every corner, and swaps the driver of each net over
-# the target to a faster threshold flavour of the same cell (RVT, LVT, SLVT). The flavours of a cell share one
-# layout and differ only in their implant layers, so the wires stay as they are and nothing is routed again.
+# This session reads the routed layout with its extracted parasitics and the slew at every corner, and swaps the
+# driver of each net over the target to a faster threshold flavour of the same cell (RVT, LVT, SLVT). The flavours
+# of a cell share one layout and differ only in their implant layers, so the wires stay as they are and nothing is
+# routed again.
+# The routed layout is extracted in a session of its own (flow/extract.tcl, run by flow/eco_route.sh), since
+# extract_parasitics takes the router's patches off the wires in memory, and this session writes the database:
+# in run signoff-8, where this session extracted and then wrote it, B's routing check found 7,526 spacing violations
+# (7,503 of them corner spacing) on the wires, and no patch at all.
 read_db $build_dir/$::env(SWAP_DB)
 set block [ord::get_db_block]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/swap_input.spef
 set ::clock_tree_built 1
 foreach file $::env(SDC_FILE) { read_constraints $file }
 foreach corner $flow_corners { read_spef -corner $corner $build_dir/swap_input.spef }
