@@ -240,3 +240,12 @@ Each run is named in the table and, where it decided something, has its own reco
      - 0 router violations in A and B
      - A 13,131.5
      - A 105,184 (without fill and taps)
+   * - ``signoff-8`` (``signoff-8.rst``)
+     - one ``make signoff`` of both steppings from a clean checkout of commit 6341cb6, moved to e01d7e2 during A's route; A signed off again on the same layout; B routed at the first try with its guides kept, not signed off (one net over 110 ps; routing and LVS fail on the swap session's database)
+     - A +11.2, B +12.0
+     - A 0, B 0
+     - A +2.2, B +4.3
+     - 0
+     - 0 router violations in A and B; B's sign-off finds 7,526 spacing violations on wires without patches
+     - A 13,131.5
+     - A 105,184 (without fill and taps)

@@ -6,17 +6,17 @@ Parnassus-WDE is the weight-decompression GEMV front end of an LLM decode accele
 
 The final layout of stepping A in run signoff-6 (`make picture`), with the standard cells coloured by unit and the macros outlined and named, and without fill, decap and tap cells. Registers take their unit from their names and the other cells from the cells that share their nets, and multiply-reduce includes the MACs of all eight lanes.
 
-Status: release 1.0 is not made. Run signoff-7, one `make signoff` from a clean checkout (commit 5591035, moved to 678b8b3 before any stage that 678b8b3 changes), rebuilt stepping A to GDS in 3 hours 3 minutes on a layout equal to signoff-6's (same DEF, netlist and parasitics), which signs off (SIGNOFF PASS, 28 checks, setup +11.2 ps, hold +2.2 ps, `runs/signoff-6.rst`). Stepping B, the hold and slew ECO on A's routed layout, now keeps most nets on A's wires by swapping drivers to a faster threshold flavour, and reads slew again on its own route (`flow/eco_swap.tcl`). In signoff-7 B's route stopped once more on DRT-1231 at the same untouched flop, and `flow/eco_route.sh` routed it on its second try with 0 violations. B's final stage reads setup +12.9 ps and hold +4.1 ps, and 4 pins over B's 110 ps signal slew limit, worst 116.3 ps (against 26, worst 131.4 ps, on signoff-6's B); `signoff run --only electrical,slack` on it passes slack and fails electrical on those 4 pins at the slow corner. B's slew limit has now been missed on four layouts by three different means, so it stays in `signoff/pending` with its best figure, and B is not signed off (`runs/signoff-7.rst`). The RTL is frozen (see below).
+Status: release 1.0 is not made. Run signoff-8, one `make signoff` from a clean checkout (commit 6341cb6, moved to e01d7e2 while A's route stage ran, before any stage whose work e01d7e2 changes), rebuilt stepping A to GDS in 2 hours 59 minutes on a layout equal to signoff-6's and signoff-7's, and signed it off again (SIGNOFF PASS, 28 checks, setup +11.2 ps, hold +2.2 ps, `runs/signoff-8.rst`). Stepping B, the hold and slew ECO on A's routed layout, now routes with every net's guide kept from A's layout: its route took 47 minutes on the first try, and left one net over B's 110 ps signal slew limit (worst pin 111.95 ps, against 4 nets and 116.3 ps in signoff-7), setup +12.0 ps and hold +4.3 ps. B is not signed off: besides that net, its swap session had written the database after extracting it, which took the router's patches off the wires, so B's `routing` (7,526 spacing violations) and `lvs` (12 shapes missing from the GDS) fail. The swap session now reads an extraction made in a session of its own; that fix has not been through a run of B yet. The RTL is frozen (see below).
 
 ## Targets
 
 | Target | Specification | Stepping A | Stepping B | Run |
 | --- | --- | --- | --- | --- |
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup WNS +11.2 ps (func), +5,082 ps (shift), TNS 0 | +12.9 ps (func), TNS 0 (flow's final report, signoff-7) | signoff-6, signoff-7 |
-| Hold | 5 ps uncertainty (A), 10 ps (B), at SS and FF | worst +2.2 ps (FF), +8.7 ps (SS) | +4.1 ps (FF), +5.0 ps (SS) (flow's final report, signoff-7) | signoff-6, signoff-7 |
-| Max transition | 160 ps signal (A), 110 ps (B), 80 ps clock | no signal pin over 160 ps; clock 69.2 ps over 17,118 pins (`make clock-slew`) | **missed**: 4 pins over 110 ps, worst 116.3 ps (`place12214/A`); clock 69.4 ps (flow's final report) | signoff-6, signoff-7 |
-| Hold buffers (B) | under 10% of cell area | | 2.30% (every hold buffer, A's included) | signoff-7, `flow/eco_b_check.tcl` |
-| Disturbed instances (B) | at most 4% of A's instances | | 576 of 105,206 (0.55%): 152 added, 424 resized (the slew session reported 358 threshold-flavour swaps and 64 resized cells, the swap session 4 swaps), 0 moved | signoff-7, `flow/eco_b_check.tcl` |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup WNS +11.2 ps (func), +5,082 ps (shift), TNS 0 | +12.0 ps (func), TNS 0 (flow's final report) | signoff-8 |
+| Hold | 5 ps uncertainty (A), 10 ps (B), at SS and FF | worst +2.2 ps (FF), +8.7 ps (SS) | +4.3 ps (FF), +5.1 ps (SS) (flow's final report) | signoff-8 |
+| Max transition | 160 ps signal (A), 110 ps (B), 80 ps clock | no signal pin over 160 ps; clock 69.2 ps over 17,118 pins (`make clock-slew`) | **missed**: 4 pins of one net over 110 ps, worst 111.95 ps (`_152100_/A2` on `net12545`); clock 69.2 ps (flow's final report) | signoff-8 |
+| Hold buffers (B) | under 10% of cell area | | 2.30% (every hold buffer, A's included) | signoff-8, `flow/eco_b_check.tcl` |
+| Disturbed instances (B) | at most 4% of A's instances | | 574 of 105,206 (0.55%) | signoff-8, `flow/eco_b_check.tcl` |
 | Row time | at most 1,040 cycles an 8,192-column row | 1,024 | same RTL | signoff-6, run `+case=workload` |
 | Stream density of the workload | 14.5 to 15 bits a weight | 14.681 | same RTL | signoff-6, run `+case=workload` |
 | Lanes | 6 to 8, one weight a lane a cycle | 8 | 8 | `runs/lanes.txt` |
@@ -24,18 +24,18 @@ Status: release 1.0 is not made. Run signoff-7, one `make signoff` from a clean 
 | Starting utilization | 56% | 56.5% of the 40,178 um2 core at placement, 58.8% routed | 58.9% routed (eco-b-1) | place-4, signoff-6, eco-b-1 |
 | Outline | about 2:1, fixed at RTL freeze; die at most 42,040 um2 | die 288.32 x 145.8 um (42,037 um2), core 284 x 141.48 um | A's (frozen) | place-4 |
 | SLVT share | at most 28% of cells | 0.81% of 105,184 cells | 0.91% (eco-b-1) | signoff-6, eco-b-1, `flow/cell_mix.tcl` |
-| Port budgets | weight 400 ps, activation 450, result 500, ring 4,000 | met, worst setup slack +10.6 ps (result), hold +7.1 ps (ring, shift) | see `doc/integration.rst` | signoff-4, eco-b-1 |
+| Port budgets | weight 400 ps, activation 450, result 500, ring 4,000 | met, worst setup slack +14.9 ps (result), hold +7.1 ps (scan shift) | see `doc/integration.rst` (eco-b-1) | signoff-8 (A), eco-b-1 (B) |
 | Static IR drop | 2% per rail | worst rail 1.43% at 93.5 mW; an estimate, since the macros have only the stated powers and typical views | worst rail 1.43% at 93.4 mW (signoff-5, the same estimate) | signoff-6, signoff-5 |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 (survivors in `runs/mutants.rst`) | same RTL | mutants-5 |
 | Coverage | 90% of lines and branches | 98.9% of lines, 98.2% of branches | same RTL | mutants-5 |
 
 Open items:
 
-- Release 1.0: one `make signoff` from a clean checkout that signs off both steppings, then `signoff run --release` on both, `make views` and `make port-slack`. Run signoff-7 built both steppings to GDS but had no time left in its session for the sign-off runs (`runs/signoff-7.rst`); A's layout, equal to signoff-6's, signs off. Since B's slew limit is now missed by three means, the release is to go on from the best routed B with that row in `signoff/pending`, and `--release` fails on an open row.
-- B's slew (`signoff/pending`): 4 pins over 110 ps after B's route in signoff-7, worst 116.3 ps. Three of their drivers were already SLVT from the slew session, which read them at 86.6 to 92.8 ps at the slow corner on A's wires; sign-off reads the misses at the slow corner alone (`signoff run --only electrical,slack`, which passes slack), so the rise comes from B's route, on the nets' own wires or ahead of their drivers, which was not looked at. A mend needs larger drivers or buffers and another detailed route (about 50 minutes).
-- B's route stops on DRT-1231 at the same untouched flop (`g_lane[0].u_lane.limit[65]$_DFFE_PP_/SE`) on this A layout, in signoff-6 and signoff-7, and `flow/eco_route.sh` routes it at the second try; the stopped try costs about 45 minutes.
-- The worst clock pin of A reads 69.2 ps at the slow corner in signoff-6, against 55.0 ps in signoff-5, within the 80 ps limit. It is the input of `clkbuf_leaf_2` behind lane 5's clock gate: the tree builder hung 19 leaf buffers (31 fF, 19.3 fF of it wire) on one `BUFx12f`, and this input lies 15 um west of the driver while the other 18 lie east and north of it (read from signoff-6's final database and parasitics at the slow corner). The tree was not changed for it.
-- `make port-slack` and `make views` for B have not run on the layouts of signoff-6 or signoff-7, so the port budgets in `doc/integration.rst` remain those of signoff-4 and eco-b-1.
+- Release 1.0: one `make signoff` from a clean checkout that signs off both steppings, then `signoff run --release` on both and `make views`. In signoff-8 A signed off and B did not (below); `--release` fails on an open row of `signoff/pending`.
+- B's slew (`signoff/pending`): `net12545`, 60 um from its driver to its far loads, reads 112 ps there with a `BUFx12` SLVT driver whose own slew is 19 ps, so the wire sets it. The slew session sized the driver up, which routed the net again on wires that read about 30 ps more than A's; the next step is to judge a net that will be routed again on estimated wires and to buffer a long net near its far loads. Missed on five layouts by four means.
+- B's routing and LVS (`signoff/pending`): the swap session of signoff-7 and signoff-8 wrote B's database after extracting it, and `extract_parasitics` takes the router's patches off the wires; fixed in the flow by extracting in a session of its own, not yet run.
+- `make views` and `make port-slack` for B were not run on signoff-8's B, which is not signed off; A's port slack and views come from signoff-8 (`doc/integration.rst`).
+- The worst clock pin of A reads 69.2 ps at the slow corner (signoff-6 to signoff-8), within the 80 ps limit. It is the input of `clkbuf_leaf_2` behind lane 5's clock gate: the tree builder hung 19 leaf buffers (31 fF, 19.3 fF of it wire) on one `BUFx12f`, and this input lies 15 um west of the driver while the other 18 lie east and north of it (read from signoff-6's final database and parasitics at the slow corner). The tree was not changed for it.
 
 ## RTL freeze
 
