@@ -14,8 +14,8 @@ source $flow_dir/setup.tcl
 # routed again.
 # The routed layout is extracted in a session of its own (flow/extract.tcl, run by flow/eco_route.sh), since
 # extract_parasitics takes the router's patches off the wires in memory, and this session writes the database:
-# in run signoff-8, where this session extracted and then wrote it, B's routing check found 7,526 spacing violations
-# (7,503 of them corner spacing) on the wires, and no patch at all.
+# in run signoff-8, where this session extracted and then wrote it, B's routing check found 38,885 violations on
+# the wires (31,356 minimum area, 7,503 corner spacing), and no patch at all.
 read_db $build_dir/$::env(SWAP_DB)
 set block [ord::get_db_block]
 set ::clock_tree_built 1

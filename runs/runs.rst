@@ -246,6 +246,6 @@ Each run is named in the table and, where it decided something, has its own reco
      - A 0, B 0
      - A +2.2, B +4.3
      - 0
-     - 0 router violations in A and B; B's sign-off finds 7,526 spacing violations on wires without patches
+     - 0 router violations in A and B; B's sign-off finds 38,885 minimum area and spacing violations on wires without patches
      - A 13,131.5
      - A 105,184 (without fill and taps)

@@ -95,7 +95,7 @@ B reached GDS at 01:51, 5 hours 20 minutes into the run, which left no time in t
 - ``signoff run signoff/wde_b.toml -j 12 --only electrical,slack --out build/signoff/wde_b_partial`` (no sign-off, 8 min 41 s; ``runs/reports/signoff-7_wde_b_partial.txt``): ``slack`` passed all 36 items (setup +12.88 ps, hold +4.1 ps), and ``electrical`` failed on slew at the slow corner alone, 4 pins in each mode, worst ``place12214/A`` at 116.3 ps and ``place12068/A`` at 113.6 ps; the typical and fast corners passed
 - B's own checks by their commands, not through make: ``flow/eco_b_check.tcl`` passed (disturbed 576 of 105,206 instances, 0.55%: 152 added, 424 resized, 0 moved; hold and delay buffers 2.30% of the standard cell area; 0 of 22 macros moved), and ``flow/clock_slew.sh`` on B passed (17,118 pins in each of six sessions, worst 69.4 ps at the slow corner, 0 over 80 ps). Their runs on broken copies (``eco-b-check-bad``) were not run, since make would have started B's ECO again (below)
 
-A's sign-off was not run again, since A's layout is that of signoff-6. ``--record`` was not run for either stepping, so ``runs/signoff.csv`` keeps signoff-6's A and signoff-5's B. Not run: the full sign-off of B, ``signoff run --release``, ``make views`` and ``make port-slack`` on these layouts, and A's own checks.
+A's sign-off was not run again, since A's layout is that of signoff-6. ``--record`` was not run for either stepping, so ``runs/signoff.csv`` keeps signoff-6's A and signoff-5's B. Not run: the full sign-off of B, ``signoff run --release``, ``make views`` and ``make port-slack`` on these layouts, and A's own checks. Run signoff-8 later found that this run's swap session, too, wrote B's database after extracting it, which takes the router's patches off the wires, so this B's database had lost its patches as well (``signoff-8.rst``); its ``routing``, ``drc`` and ``lvs`` checks were not run.
 
 A trap in this run
 ------------------

@@ -3,7 +3,7 @@ signoff-8: the clean run with B's guides kept
 
 ``make signoff THREADS=5 SIGNOFF_ARGS=--record`` ran in a fresh checkout of commit 6341cb6, beside the locked limits, with an empty build folder, from 02:18:46. At about 03:35, while A's route stage ran its global route, the checkout was moved to commit e01d7e2, which drops the global route of every net from B's route session and gives B's route the DRT-1231 pin of signoff-6 and signoff-7 from its first try. Of A's stages it changes only a part of ``flow/eco.tcl`` that runs when an ECO stage has something to route, and A's ECO stage had nothing (below); make had read its recipes at the start. From 02:31 to 03:23 a trial of the same B route on signoff-7's B input shared the machine; it was stopped by its own memory guard in its second iteration, before A's detailed route began, so A's placement and clock tree ran slower than in signoff-7.
 
-Result: stepping A signs off again on a layout equal to signoff-6's and signoff-7's. Stepping B is not signed off: its route kept B's slew misses to one net, but the swap session after the route wrote the database after extracting it, and so took the router's patches off the wires (``routing`` and ``lvs`` fail), and the one net stays over 110 ps (``electrical``). One own check (``scan_shift``) failed through a stale stamp (below), and passed when run again.
+Result: stepping A signs off again on a layout equal to signoff-6's and signoff-7's. Stepping B is not signed off: its route kept B's slew misses to one net, but the swap session after the route wrote the database after extracting it, and so took the router's patches off the wires (``routing``, ``drc`` and ``lvs`` fail), and the one net stays over 110 ps (``electrical``). One own check (``scan_shift``) failed through a stale stamp (below), and passed when run again.
 
 Stage times
 -----------
@@ -69,7 +69,7 @@ B's own checks: ``eco_b_check`` passed (disturbed 574 of 105,206 instances, 0.55
 The swap session's database
 ---------------------------
 
-``routing`` failed on 7,526 spacing violations on B's wires (7,503 of them corner spacing, on M2 to M7), with the note that no wire has a patch, and ``lvs`` failed on 12 database shapes missing from the GDS, short M2 stubs that end in a point without extension (``( 166440 * ) ( 166437 * 0 )`` on ``net19151``). The router had reported 0 violations. ``extract_parasitics`` takes the router's patches off the wires in the session's memory, and the swap session (``flow/eco_swap.tcl``, from commit 678b8b3 on) extracted the routed layout and then wrote the database, which B's final stage read. A's final stage writes its database and DEF before it extracts, and A passes both checks. signoff-7's B had the same swap session, but its full sign-off was not run, so this was not seen there. Whether the 12 stubs have the same cause was not shown.
+``routing`` failed on 38,885 violations on B's wires (31,356 minimum area on M2 to M6, 7,503 corner spacing on M2 to M7, and 26 end-of-line and spacing ones), with the note that no wire has a patch, and ``lvs`` failed on 12 database shapes missing from the GDS, short M2 stubs that end in a point without extension (``( 166440 * ) ( 166437 * 0 )`` on ``net19151``). The router had reported 0 violations. ``extract_parasitics`` takes the router's patches off the wires in the session's memory, and the swap session (``flow/eco_swap.tcl``, from commit 678b8b3 on) extracted the routed layout and then wrote the database, which B's final stage read. A's final stage writes its database and DEF before it extracts, and A passes both checks. signoff-7's B had the same swap session, but its full sign-off was not run, so this was not seen there. ``drc`` failed on the same 12 shapes and, in the 87 of 435 windows that the deck ran on, on M2 and M3 corner spacing (199 and 1,519), V1 enclosure by M2 (33,424), V1 corner spacing (14) and M4 spacing (2), which the patches serve too. Whether the 12 stubs have the same cause was not shown.
 
 Commit cffcb68 extracts B's routed layout in a session of its own (``flow/extract.tcl``, run by ``flow/eco_route.sh``), and the swap session reads that extraction and writes the database with the patches kept. It was tried on a copy of this run's B database (``flow/extract.tcl``, then ``flow/eco_swap.tcl``: the same slews as the run's swap session read after its swaps, ``net12545`` at 112.0 ps and 3 nets over 105 ps, and no swap left to make), which has already lost its patches, so the fix is judged only by the next run.
 

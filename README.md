@@ -6,7 +6,7 @@ Parnassus-WDE is the weight-decompression GEMV front end of an LLM decode accele
 
 The final layout of stepping A in run signoff-6 (`make picture`), with the standard cells coloured by unit and the macros outlined and named, and without fill, decap and tap cells. Registers take their unit from their names and the other cells from the cells that share their nets, and multiply-reduce includes the MACs of all eight lanes.
 
-Status: release 1.0 is not made. Run signoff-8, one `make signoff` from a clean checkout (commit 6341cb6, moved to e01d7e2 while A's route stage ran, before any stage whose work e01d7e2 changes), rebuilt stepping A to GDS in 2 hours 59 minutes on a layout equal to signoff-6's and signoff-7's, and signed it off again (SIGNOFF PASS, 28 checks, setup +11.2 ps, hold +2.2 ps, `runs/signoff-8.rst`). Stepping B, the hold and slew ECO on A's routed layout, now routes with every net's guide kept from A's layout: its route took 47 minutes on the first try, and left one net over B's 110 ps signal slew limit (worst pin 111.95 ps, against 4 nets and 116.3 ps in signoff-7), setup +12.0 ps and hold +4.3 ps. B is not signed off: besides that net, its swap session had written the database after extracting it, which took the router's patches off the wires, so B's `routing` (7,526 spacing violations) and `lvs` (12 shapes missing from the GDS) fail. The swap session now reads an extraction made in a session of its own; that fix has not been through a run of B yet. The RTL is frozen (see below).
+Status: release 1.0 is not made. Run signoff-8, one `make signoff` from a clean checkout (commit 6341cb6, moved to e01d7e2 while A's route stage ran, before any stage whose work e01d7e2 changes), rebuilt stepping A to GDS in 2 hours 59 minutes on a layout equal to signoff-6's and signoff-7's, and signed it off again (SIGNOFF PASS, 28 checks, setup +11.2 ps, hold +2.2 ps, `runs/signoff-8.rst`). Stepping B, the hold and slew ECO on A's routed layout, now routes with every net's guide kept from A's layout: its route took 47 minutes on the first try, and left one net over B's 110 ps signal slew limit (worst pin 111.95 ps, against 4 nets and 116.3 ps in signoff-7), setup +12.0 ps and hold +4.3 ps. B is not signed off: besides that net, its swap session had written the database after extracting it, which took the router's patches off the wires, so B's `routing` (38,885 minimum area and spacing violations), `drc` and `lvs` (12 shapes missing from the GDS) fail. The swap session now reads an extraction made in a session of its own; that fix has not been through a run of B yet. The RTL is frozen (see below).
 
 ## Targets
 
@@ -33,7 +33,7 @@ Open items:
 
 - Release 1.0: one `make signoff` from a clean checkout that signs off both steppings, then `signoff run --release` on both and `make views`. In signoff-8 A signed off and B did not (below); `--release` fails on an open row of `signoff/pending`.
 - B's slew (`signoff/pending`): `net12545`, 60 um from its driver to its far loads, reads 112 ps there with a `BUFx12` SLVT driver whose own slew is 19 ps, so the wire sets it. The slew session sized the driver up, which routed the net again on wires that read about 30 ps more than A's; the next step is to judge a net that will be routed again on estimated wires and to buffer a long net near its far loads. Missed on five layouts by four means.
-- B's routing and LVS (`signoff/pending`): the swap session of signoff-7 and signoff-8 wrote B's database after extracting it, and `extract_parasitics` takes the router's patches off the wires; fixed in the flow by extracting in a session of its own, not yet run.
+- B's routing, DRC and LVS (`signoff/pending`): the swap session of signoff-7 and signoff-8 wrote B's database after extracting it, and `extract_parasitics` takes the router's patches off the wires; fixed in the flow by extracting in a session of its own, not yet run.
 - `make views` and `make port-slack` for B were not run on signoff-8's B, which is not signed off; A's port slack and views come from signoff-8 (`doc/integration.rst`).
 - The worst clock pin of A reads 69.2 ps at the slow corner (signoff-6 to signoff-8), within the 80 ps limit. It is the input of `clkbuf_leaf_2` behind lane 5's clock gate: the tree builder hung 19 leaf buffers (31 fF, 19.3 fF of it wire) on one `BUFx12f`, and this input lies 15 um west of the driver while the other 18 lie east and north of it (read from signoff-6's final database and parasitics at the slow corner). The tree was not changed for it.
 
