@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run is named in the table and, where it decided something, has its own record in this folder. Times are wall-clock on the project's 15-core machine. All timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps of setup uncertainty, with ideal clocks before the tree. Hold is at the fast corner, with 5 ps of uncertainty. Figures of a stage ahead of routing rest on estimated parasitics (placement, or global route) and only steer the next stage.
+Each run is named in the table and, where it decided something, has its own record in this folder. Times are wall-clock on the project's 15-core machine. All timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps of setup uncertainty, with ideal clocks before the tree. Hold is at the fast corner, with 5 ps of uncertainty. Figures of a stage ahead of routing rest on estimated parasitics (placement, or global route) and only steer the next stage. The sign-off logs in ``reports/`` are the tool's output as written, with the absolute path of the build folder shortened to ``build/`` and the path of a lock folder outside the checkout to ``<lock folder>``.
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +250,7 @@ Each run is named in the table and, where it decided something, has its own reco
      - A 13,131.5
      - A 105,184 (without fill and taps)
    * - ``signoff-9`` (``signoff-9.rst``)
-     - one ``make signoff`` of both steppings from a clean checkout of commit d62b195, moved to ca78b02 before B; A to GDS on the same layout as signoff-6 to signoff-8; B's slew session swaps ahead of its incremental global route and judges rerouted nets on their global routes: no net over 105 ps routed; SIGNOFF PASS for A with ``--release`` and for B with ``--record``; B's release run not yet made
+     - one ``make signoff`` of both steppings from a clean checkout of commit d62b195, moved to ca78b02 before B; A to GDS on the same layout as signoff-6 to signoff-8; B's slew session swaps ahead of its incremental global route and judges rerouted nets on their global routes: no net over 105 ps routed; SIGNOFF PASS for A with ``--release`` and for B with ``--record``, then B's release run and one whole ``make signoff SIGNOFF_ARGS=--release`` in the same build passed (release 1.0)
      - A +11.2, B +12.5
      - A 0, B 0
      - A +2.2, B +2.9

@@ -3,7 +3,7 @@ signoff-9: the clean run with B's swaps kept off the incremental global route
 
 ``make signoff THREADS=5 SIGNOFF_ARGS=--record`` ran in a fresh checkout of commit d62b195, beside the locked limits, with an empty build folder, from 08:02. At 09:05, while A's route stage ran, the checkout was moved to commit ca78b02, which changes only ``flow/eco_slew.tcl`` (B's slew session, an input of B's ECO stage alone, which had not started) and ``doc/specification.rst``; no stage of A reads either, so no stamp went stale. From 08:08 to 09:02 trials of the new slew session on signoff-8's B start shared the machine, and a trial of B's route after it was stopped by its own memory guard at 09:02, in its first iteration, before A's detailed route began.
 
-Result: both steppings sign off from this build. Stepping A signs off again on the same layout, and its release run passes (``--release``, SIGNOFF PASS, 29 checks). Stepping B signs off for the first time (SIGNOFF PASS, 29 checks), with no signal pin over 110 ps and no net over 105 ps on its routed wires; B's release run, which compares with the record that B's sign-off wrote, was not run in this session. Every own check passed. The sign-off step took three starts (below): the first was stopped by the run's memory guard, the second ran every own check and stopped both sign-offs on a flag that the tool refuses, and the third ran the two sign-offs alone.
+Result: both steppings sign off from this build. Stepping A signs off again on the same layout, and its release run passes (``--release``, SIGNOFF PASS, 29 checks). Stepping B signs off for the first time (SIGNOFF PASS, 29 checks), with no signal pin over 110 ps and no net over 105 ps on its routed wires, and its release run, against the record that B's sign-off wrote, passes (SIGNOFF PASS, 30 checks). Every own check passed. The sign-off step took three starts (below): the first was stopped by the run's memory guard, the second ran every own check and stopped both sign-offs on a flag that the tool refuses, and the third ran the two sign-offs alone. After that, from 14:04 the same day, in the same checkout and build, B's release run was made alone, the views and port slack were written through make, and one ``make signoff SIGNOFF_ARGS=--release`` passed as a whole (Release runs, below).
 
 Stage times
 -----------
@@ -83,6 +83,17 @@ The sign-off step
 ``make signoff THREADS=4 "SIGNOFF_ARGS=--record --release"`` was then run in the same checkout and build from 12:29 to 12:54. Every stage was up to date by its stamp (the content of its inputs), so only ``flow/signoff.sh`` ran. Every own check passed: ``scan_shift`` (16 chains, 11,190 flops, chains of 168 to 735 flops, 799 cycles) and its bad copy, ``four_state`` (5 control outputs known in 2 reset orders) and its bad copy, ``clock_slew`` and its bad copy, ``cell_mix`` (SLVT 0.81% of 105,184 cells, LVT 38.46%, utilization 58.83%, hold buffers 2.24% of cell area) and its bad copy, ``guard_bands`` (as above) and its bad copy, ``eco_b_check`` (disturbed 564 of A's 105,206 instances, 0.54%; hold buffers 2.30% of cell area; 0 macros moved) and its bad copy, ``clock_slew_b``, and ``lane_clocks`` (12 runs) and its bad copy. Both sign-offs stopped at once with SIGNOFF ERROR: "CI and releases compare figures with the record; write it in a run of your own", that is, ``--record`` and ``--release`` can't be given together, so ``make signoff`` failed on them.
 
 From 12:55 the two sign-offs ran by themselves, side by side at ``-j 5``: ``signoff run signoff/wde_b.toml -j 5 --record``, B's sign-off, which writes B's figures to the record, and ``signoff run signoff/wde.toml -j 5 --release``, A's release run, against A's figures in the record, which signoff-6 wrote on the same layout. Both ended at 13:48 with SIGNOFF PASS (above).
+
+Release runs
+------------
+
+The checkout (commit ca78b02, with ``runs/signoff.csv`` and ``signoff/pending`` as in commit f0ddae9, which holds B's record) and the build stayed in place, and the machine was otherwise quiet.
+
+``signoff run signoff/wde_b.toml -j 5 --release`` (14:07 to 14:59, 52 min; ``runs/reports/signoff-9_wde_b_release.txt``): SIGNOFF PASS, 30 checks passed, ``record`` among them (17 of 17 figures equal to B's record), not applicable: antenna, rebuilt, levels, faults. The figures are the record's: setup +12.5 ps, hold +2.9 ps, cell area 13,146 um2, wire length 613,200 um.
+
+``make views port-slack THREADS=4`` (14:04 to 14:40, beside B's release run) found every stage up to date and wrote the views of both steppings, one corner a session, and the port slack of both. Each interface's worst setup and hold slack in both steppings equals the table of ``doc/integration.rst``, whose figures came from the first writing of the port slack (below). In the Liberty views the clock-to-output arcs fall from the slow corner to the fast one (the cell delays of the rising-edge arcs, read from the written files: A 380 to 684 ps at slow, 280 to 487 typical, 215 to 377 fast; B 376 to 684, 278 to 487, 215 to 377), so the fast view does not carry the slow delays.
+
+``make signoff THREADS=3 SIGNOFF_ARGS=--release`` (15:07 to 16:25; ``runs/reports/signoff-9_make_release.txt`` and the two sign-off logs ``signoff-9_make_release_wde.txt`` and ``signoff-9_make_release_wde_b.txt``): every stage up to date by its stamp, so only ``flow/signoff.sh`` ran. Every own check passed and each bad copy was rejected, with the figures of the step above; both release runs passed, A with 29 checks and B with 30, each with 17 of 17 figures equal to its record; the step ended with "make signoff: every step passed". The sign-offs took 4,336 s (A) and 4,502 s (B) at ``-j 3``. The lowest available memory in the step was 13.7 GB (15:45), against 4.7 GB in the first start at ``-j 5``.
 
 Other work beside the run
 -------------------------

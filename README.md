@@ -6,7 +6,7 @@ Parnassus-WDE is the weight-decompression GEMV front end of an LLM decode accele
 
 The final layout of stepping A in run signoff-6 (`make picture`), with the standard cells coloured by unit and the macros outlined and named, and without fill, decap and tap cells. Registers take their unit from their names and the other cells from the cells that share their nets, and multiply-reduce includes the MACs of all eight lanes.
 
-Status: release 1.0 is to be commit ca78b02, whose run signoff-9 (`runs/signoff-9.rst`) rebuilt both steppings from an empty build folder and signed both off: stepping A to GDS in 2 hours 48 minutes, on a layout equal to signoff-6's to signoff-8's (SIGNOFF PASS with `--release`, setup +11.2 ps, hold +2.2 ps), and stepping B, the hold and slew ECO on A's routed layout, in 80 minutes more (SIGNOFF PASS, setup +12.5 ps, hold +2.9 ps, no signal pin over 110 ps). B's release run (`signoff run signoff/wde_b.toml --release`, against the record that B's sign-off wrote) has not been made yet, so the release is not complete. The run started from commit d62b195 and moved to ca78b02 before B began; ca78b02 changes only B's slew session, which A does not read. Its sign-off step took three starts in the same build, with every stage up to date (see the record). The RTL is frozen (see below).
+Status: release 1.0 is commit ca78b02. Its run signoff-9 (`runs/signoff-9.rst`) rebuilt both steppings from an empty build folder: stepping A to GDS in 2 hours 48 minutes, on a layout equal to signoff-6's to signoff-8's, and stepping B, the hold and slew ECO on A's routed layout, in 80 minutes more. Both sign off and pass their release runs against the record: A with SIGNOFF PASS under `--release` (setup +11.2 ps, hold +2.2 ps), and B with SIGNOFF PASS under `--record` and then under `--release` (setup +12.5 ps, hold +2.9 ps, no signal pin over 110 ps). A last `make signoff THREADS=3 SIGNOFF_ARGS=--release` in the same build found every stage up to date and passed as a whole: both release runs (SIGNOFF PASS, 29 checks for A and 30 for B) and every own check with its bad copy rejected. The views and port slack of both steppings were written by `make views port-slack` in that build. The run started from commit d62b195 and moved to ca78b02 before B began; ca78b02 changes only B's slew session, which A does not read. The RTL is frozen (see below).
 
 ## Targets
 
@@ -31,10 +31,8 @@ Status: release 1.0 is to be commit ca78b02, whose run signoff-9 (`runs/signoff-
 
 Open items:
 
-- B's release run: `signoff run signoff/wde_b.toml --release` after signoff-9's record, about 55 minutes, not yet run.
 - `signoff/pending` is empty. B's slew misses of signoff-5 to signoff-8 came from nets that B's route drew afresh and that the slew session had judged on A's wires or on none: its incremental global route took the wires off every net on a changed cell, flavour swaps included, and re-laid drivers and new buffers were read without their new wires. Commit ca78b02 swaps before that route starts and judges each rerouted net on its new global route; in signoff-9 no net read over 105 ps on B's routed wires. The 80 ps bar on the global route rests on one run's ratio of routed to estimated slew (1.02 to 1.29, signoff-8); a layout whose rerouted nets run longer may need it lower.
 - The B slew session's list of nets routed again by the rerouting of a load is sorted by database handle, so its order, and in principle its choices, can differ between two runs of the same input: two runs of signoff-8's start made the same changes, listed in another order.
-- `make views` and `make port-slack` in signoff-9 were run by their recipes' commands from a second shell, in the same build, rather than through make (`runs/signoff-9.rst`).
 - The worst clock pin of A reads 69.2 ps at the slow corner (signoff-6 to signoff-9), within the 80 ps limit. It is the input of `clkbuf_leaf_2` behind lane 5's clock gate: the tree builder hung 19 leaf buffers (31 fF, 19.3 fF of it wire) on one `BUFx12f`, and this input lies 15 um west of the driver while the other 18 lie east and north of it (read from signoff-6's final database and parasitics at the slow corner). The tree was not changed for it.
 
 ## RTL freeze
@@ -94,4 +92,4 @@ Each stage reruns only when the content of its inputs changes. Floorplan and pla
 
 The own checks cover what `signoff` does not measure: a scan shift through all sixteen chains of the final netlist (Icarus), a four-state simulation in which no handshake or scan output is unknown after the resets, the slew at every pin of the clock network at each corner and mode against 80 ps (both steppings), the SLVT share and utilization, the stepping A guard bands (hold endpoints within 5 ps of failure, signal nets over 110 ps), stepping B's bounds (hold buffers under 10% of the cell area, at most 4% of A's instances disturbed, macros unmoved), and a bench run on the RTL that watches every lane's gated clock. The design is one flat level, so flat timing across a hierarchy and the `levels` check have nothing to judge. B's macros are held by `make eco-b-check` rather than by `[frozen]` placement, which would also count the resized drivers that legalization shifts.
 
-Known weaknesses: the lanes are not fenced, so up to 73% of the cells of rings 3, 5 and 7 lie behind them (their read data loads, with over 500 ps of setup slack at placement); of five floorplan variants none paid for a change (`runs/lanes-1.rst`). `lane_ready` is combinational on registered state and feeds the advance decision across the core; on the signed-off layout its worst path has +23.9 ps and 33 endpoints have less, although that cone leads the worst paths after placement and global route (`runs/setup-endpoints.rst`). CI places without timing, so a fault that only timing-driven placement, repair or setup repair would show is found by `make place` and not by CI. Every detailed route of this block, an ECO's too, sweeps the whole die at least twice and peaks at 38 to 40 GB, so two routers can't run side by side on a 48 GB machine, and a router beside a sign-off run was stopped for memory once (route-3).
+Known weaknesses: the lanes are not fenced, so up to 73% of the cells of rings 3, 5 and 7 lie behind them (their read data loads, with over 500 ps of setup slack at placement); of five floorplan variants none paid for a change (`runs/lanes-1.rst`). `lane_ready` is combinational on registered state and feeds the advance decision across the core; on the signed-off layout its worst path has +23.9 ps and 33 endpoints have less, although that cone leads the worst paths after placement and global route (`runs/setup-endpoints.rst`). CI places without timing, so a fault that only timing-driven placement, repair or setup repair would show is found by `make place` and not by CI. Every detailed route of this block, an ECO's too, sweeps the whole die at least twice and peaks at 38 to 40 GB, so two routers can't run side by side on a 48 GB machine, and a router beside a sign-off run was stopped for memory once (route-3). `make signoff` runs both sign-offs beside the own checks: at `THREADS=5` the available memory fell to 4.7 GB and a memory guard around the run, set at 5 GB, stopped it (signoff-9), at `THREADS=3` it stayed above 13.7 GB (signoff-9's release step); the default of 4 has not been measured with both sign-offs running to the end.
