@@ -36,6 +36,8 @@ module wde_act_store #(
   logic         loaded_after;
   logic [127:0] write_data;
 
+  logic         port_ready;
+
   assign take = a_valid && a_ready;
   assign beats_now = loading ? beats
                    : (((act_beats == 11'd0) || (act_beats > 11'(VECTOR_WORDS))) ? 11'(VECTOR_WORDS) : act_beats);
@@ -44,12 +46,12 @@ module wde_act_store #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      a_ready <= 1'b0;
+      port_ready <= 1'b0;
       loading <= 1'b0;
       vector_loaded <= 1'b0;
       beat <= 10'd0;
     end else begin
-      a_ready <= enable && !loaded_after;
+      port_ready <= enable && !loaded_after;
       vector_loaded <= loaded_after;
       if (take) begin
         loading <= !last_beat;
@@ -57,6 +59,9 @@ module wde_act_store #(
       end
     end
   end
+
+  // The register clears one edge after the reset arrives, so the port is held low in that cycle.
+  assign a_ready = port_ready && !rst;
 
   always_ff @(posedge clk) begin
     if (take && !loading) begin

@@ -133,21 +133,26 @@ module wde_ingress #(
   assign fill_fits = pop ? (fill_loose[1] || (pop_next && fill_tight[1]))
                          : (fill_loose[0] || (pop_next && fill_tight[0]));
 
+  logic port_ready;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       skid_count <= 2'd0;
       pop <= 1'b0;
-      w_ready <= 1'b0;
+      port_ready <= 1'b0;
     end else begin
       skid_count <= count_after;
       pop <= pop_next;
-      w_ready <= enable
+      port_ready <= enable
               && !port_stopped
               && !table_rejected_set
               && !record_error_set
               && fill_fits;
     end
   end
+
+  // The register clears one edge after the reset arrives, so the port is held low in that cycle.
+  assign w_ready = port_ready && !rst;
 
   // header fields
   logic [3:0]             head_type;
@@ -1014,7 +1019,13 @@ module wde_ingress #(
       for (int lane = 0; lane < LANES; lane++) begin
         raw_byte[lane] <= joined[lane];
       end
-      if (advance_second) begin
+    end
+
+    // The leftover bytes are ORed into the next word, so they must be zero after a reset that cut a block.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        leftover <= '0;
+      end else if (advance_second) begin
         for (int index = 0; index < 7; index++) begin
           leftover[index] <= joined[index + LANES];
         end

@@ -120,22 +120,25 @@ module wde_reduce #(
   logic             port_load;
   logic             queue_out;
   logic [1:0]       queue_kept;
+  logic             port_valid;
 
-  assign transfer = r_valid && r_ready;
-  assign port_load = !r_valid || transfer;
+  // The handshake reads the register, which differs from r_valid only in the cycle where the
+  // reset already overrides all that it drives.
+  assign transfer = port_valid && r_ready;
+  assign port_load = !port_valid || transfer;
   assign queue_out = port_load && (queue_count != 2'd0);
   assign queue_kept = queue_count - 2'(queue_out);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      r_valid <= 1'b0;
+      port_valid <= 1'b0;
       r_data <= 32'd0;
       queue_count <= 2'd0;
       row_done <= 1'b0;
       row_count <= 32'd0;
     end else begin
       if (port_load) begin
-        r_valid <= queue_out || result_valid;
+        port_valid <= queue_out || result_valid;
       end
       if (queue_out) begin
         r_data <= queue[0];
@@ -147,6 +150,9 @@ module wde_reduce #(
       row_count <= row_count + 32'(transfer);
     end
   end
+
+  // The register clears one edge after the reset arrives, so the port is held low in that cycle.
+  assign r_valid = port_valid && !rst;
 
   always_ff @(posedge clk) begin
     if (queue_out) begin

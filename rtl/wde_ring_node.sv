@@ -129,15 +129,20 @@ module wde_ring_node #(
     end
   end
 
+  logic port_valid;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      ring_out_valid <= 1'b0;
+      port_valid <= 1'b0;
       ring_out_data <= 8'd0;
     end else begin
-      ring_out_valid <= accept;
+      port_valid <= accept;
       ring_out_data <= accept ? out_data : 8'd0;
     end
   end
+
+  // The register clears one edge after the reset arrives, so the port is held low in that cycle.
+  assign ring_out_valid = port_valid && !rst;
 
   // register write, on the last byte of a whole frame
   assign write_now = accept && (position == 3'd5) && take && write;
