@@ -13,7 +13,7 @@ Port           Period      Notes
 ``ring_clk``   10 ns       ring node and its registers, asynchronous to ``core_clk``
 =============  ==========  ==================================================================================
 
-Both clocks enter at the south edge and are buffered inside the block, so the views carry the insertion delay. The port budgets below are taken against the mean clock arrival at the port registers, which the Liberty views give as the clock-to-output and setup arcs.
+Both clocks enter at the south edge and are buffered inside the block, so the views carry the insertion delay. The port budgets below are taken against the mean clock arrival at the port registers, which the Liberty views give as the clock-to-output and setup arcs. ``ring_clk`` may stop while the core runs. The core then keeps its copy of ``CTRL``, and the first read after the clock restarts can return the status from before the stop.
 
 ==================  ====================================================================================
 Reset               Minimum length
@@ -23,7 +23,7 @@ Reset               Minimum length
 both at power-up    the core reset 48 ``core_clk`` cycles, the ring reset 4 ``ring_clk`` cycles, released in either order
 ==================  ====================================================================================
 
-Each reset is synchronized inside the block by three flip-flops on both edges, so either may be asserted and released asynchronously. After a ring reset alone the core's copy of ``CTRL`` returns to its reset value, so a source that uses a ``ROW_BLOCKS`` below 8 must write ``CTRL`` again before its next row. ``scan_mode`` bypasses both synchronizers and must be held low in the functional mode.
+Each reset is synchronized inside the block by three flip-flops on both edges, so either may be asserted and released asynchronously. A ring reset alone also resets the core's copy of ``CTRL``, and the registers section of the interface document gives when the source must write it again. ``scan_mode`` bypasses both synchronizers and must be held low in the functional mode.
 
 Port budgets
 ------------

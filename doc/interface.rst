@@ -37,7 +37,7 @@ Port timing budgets (input and output delay against the mean clock arrival at th
 Weight port
 -----------
 
-``w_ready`` is low during a core reset, while ``enable`` is 0, while ``table_rejected`` or ``record_error`` is set, and while the block cannot take the next beat. It may fall in any cycle. Beats already taken are processed whatever ``enable`` does, and ``enable`` = 0 only stops new transfers on the weight and activation ports. The stream is taken in record order only, so a source that stops in mid-record resumes at the next beat. A table record is taken at the stream rate. Its four exponent beats are checked and parked in the staging macro that the next block will use, and the lane tables are written from there once the previous row's last code has passed its table read. Blocks of the new tensor may be taken meanwhile, and they advance only after the write.
+``w_ready`` is low during a core reset, while ``enable`` is 0, while ``table_rejected`` or ``record_error`` is set, and while the block cannot take the next beat. It may fall in any cycle. Beats already taken are processed whatever ``enable`` does, and ``enable`` = 0 only stops new transfers on the weight and activation ports. The stream is taken in record order only, so a source that stops in mid-record resumes at the next beat. A table record takes 18 cycles at the port, which stops while the table is checked. Its four exponent beats are parked in the staging macro that the next block will use, and the lane tables are written from there once the previous row's last code has passed its table read. Blocks of the new tensor may be taken meanwhile, and they advance only after the write.
 
 Activation port
 ---------------
@@ -47,7 +47,7 @@ A load is ``ACT_BEATS`` beats, beat ``j`` holding activation word ``j``. ``a_rea
 Result port
 -----------
 
-One result leaves for each row, in row order, through a four-entry FIFO. ``r_ready`` may stay low for any time. When the FIFO and the reducer hold four rows, the next row does not start, and the weight stream stops behind it without loss. A row that has started always completes, so its result appears even when the stream stops after the row's last beat.
+One result leaves for each row, in row order, through a four-entry FIFO. ``r_ready`` may stay low for any time. When the FIFO and the reducer hold four rows, the next row does not start, and the weight stream stops behind it without loss. A row that has started always completes, so its result appears even when the stream stops after the row's last beat, with ``r_valid`` rising at most 123 cycles after that beat's transfer while ``r_ready`` is high (134 with seven lanes, 146 with six). If the stream stops after the header of the next block record instead, the result can wait for that record's first exponent beats, because a lane near the end of its chunk then waits for the first word of its next chunk.
 
 Register ring
 -------------
@@ -74,13 +74,13 @@ Address  Name         Access  Reset        Fields
 1        ``CTRL``     RW      0x04000800   bit 0 ``enable``; bits 11:8 ``ROW_BLOCKS`` (1 to 8); bits 26:16 ``ACT_BEATS`` (1 to 1,024)
 2        ``STATUS``   RO/W1C  0            flags (W1C): bit 0 ``table_rejected``, bit 1 ``record_error``, bit 2 ``decode_error``, bit 3 ``chunk_overrun``; state (RO): bit 8 ``tables_valid``, bit 9 ``vector_loaded``, bit 10 ``row_active``
 3        ``ROWS``     RO      0            rows whose result has left the result port, modulo 2^32
-4        ``BLOCKS``   RO      0            block records taken, modulo 2^32
+4        ``BLOCKS``   RO      0            block records whose header ingress has parsed (a block refused as a record error is not counted), modulo 2^32
 5 to 7   (none)       RO      0
 =======  ===========  ======  ===========  ===============================================================
 
-``ROW_BLOCKS`` and ``ACT_BEATS`` are read by the core at the start of each row and each load, so changing them during a row or a load takes effect at the next one. A value of 0 in either field, or a ``ROW_BLOCKS`` above 8, or an ``ACT_BEATS`` above 1,024, is taken as the field's largest legal value (8 or 1,024). A row must not read words past the loaded ``ACT_BEATS``; those activations are unspecified.
+``ROW_BLOCKS`` and ``ACT_BEATS`` are read by the core at the start of each row and each load, so changing them during a row or a load takes effect at the next one. A row starts when ingress parses its first header, and a load when the port takes its first beat. A value of 0 in either field, or a ``ROW_BLOCKS`` above 8, or an ``ACT_BEATS`` above 1,024, is taken as the field's largest legal value (8 or 1,024), but a read of ``CTRL`` returns the fields as written, and 0 in the bits outside them. A row must not read words past the loaded ``ACT_BEATS``; those activations are unspecified.
 
-Writing 1 to a flag bit of ``STATUS`` clears it. A flag that the core sets in the same cycle as the clear arrives stays set. Counters and flags are read as the latest snapshot from the core, at most 100 ns old. After a ring reset, ``STATUS``, ``ROWS`` and ``BLOCKS`` read their reset values until the first snapshot arrives, which takes at most one mailbox round trip. A ring reset also returns the core's copy of ``CTRL`` to its reset value, so a source that uses a ``ROW_BLOCKS`` below 8 must write ``CTRL`` again after a ring reset and before it sends the next row.
+In ``STATUS``, ``tables_valid`` is set while the lane tables hold a written table, ``vector_loaded`` while the store holds a whole vector that no row has released, and ``row_active`` while a row is in ingress or the lanes, from the parse of its first header until its partial sums leave the lanes. Writing 1 to a flag bit of ``STATUS`` clears it. A flag that the core sets in the same cycle as the clear arrives stays set. Counters and flags are read as the latest snapshot from the core, at most 100 ns old. After a ring reset, ``STATUS``, ``ROWS`` and ``BLOCKS`` read their reset values until the first snapshot arrives, which takes at most one mailbox round trip. A ring reset also returns the core's copy of ``CTRL`` to its reset value, so a source that uses a ``ROW_BLOCKS`` below 8 or an ``ACT_BEATS`` below 1,024 starts no row or load from the fall of ``ring_rst_n`` until it has written ``CTRL`` again.
 
 Ordering at shared resources
 ----------------------------

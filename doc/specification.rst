@@ -93,7 +93,7 @@ Each lane holds a copy of the canonical decode registers: for each length ``L`` 
 
 If no ``L`` matches, the window is not a code. The lane sets ``decode_error``, takes the length as 10, and forces the exponent to 0.
 
-The lane decodes its chunk's codes in order, one for each of its columns of the block. After its last column of the block, it moves to the first bit of its next chunk, and whatever remained of the old chunk (padding, or words past the end of a long chunk) is dropped. If a code would end past the end of its chunk, the lane sets ``chunk_overrun``, and that code and the rest of the lane's columns of the block take the exponent 0. Bits of the next chunk are never used for the current block.
+The lane decodes its chunk's codes in order, one for each of its columns of the block. After its last column of the block, it moves to the first bit of its next chunk, and whatever remained of the old chunk (padding, or words past the end of a long chunk) is dropped. Where fewer than ten bits of the chunk remain and no code ends within them, the lane sets ``chunk_overrun``, and ``decode_error`` too when those bits followed by zeros match no code. That code and the rest of the lane's columns of the block take the exponent 0. Bits of the next chunk are never used for the current block.
 
 Arithmetic
 ----------
@@ -151,7 +151,7 @@ The next bit position is selected from ten precomputed sums, so no adder follows
 
 **Staging.** The high half of raw beat ``k`` of block ``b`` is written to staging macro ``b mod 2`` at address ``k`` when the beat is taken. It is read for advance ``64 + k`` of the block, from address registers loaded in that advance's cycle A, and reaches the lanes in A+3 like the low half. The weight port has a pin register and a two-entry skid buffer, so ``w_ready`` can be registered at one beat a cycle.
 
-**Table load.** A table record is checked in about 12 cycles as it arrives. Its four exponent beats are parked at addresses 64 to 71 of the staging macro that the next block will use, so the stream keeps flowing. Once no block of the old table is queued and no lane has advanced for three cycles (the last table read is at A+2), the ranks are written to all lane tables at once, one rank a cycle, and the decode registers are loaded. Blocks taken after the table wait for that write before they advance. A table record inside a row (after a block record that is not the row's last) is a record error. A block record is legal once a table has been accepted since reset or since the last rejection.
+**Table load.** The counts of a table record are checked first, and its four exponent beats are then parked at addresses 64 to 71 of the staging macro that the next block will use. Once no block of the old table is queued and no lane has advanced for three cycles (the last table read is at A+2), the ranks are written to all lane tables at once, one rank a cycle, and the decode registers are loaded. Blocks taken after the table wait for that write before they advance. A block record is legal once a table has been accepted since reset or since the last rejection.
 
 **Activation store.** Word ``j`` of the vector (columns ``8j`` to ``8j+7``) is in bank ``j mod 4`` at address ``floor(j / 4)``. A load writes ``ACT_BEATS`` beats, words 0 to ``ACT_BEATS - 1``, one a cycle. The store is empty after reset. A load is taken only while the store is empty, and once its first beat is taken the whole vector is loaded before a row starts. The store is emptied when the last advance of a row whose first header has ``last_use`` set has read its word. So every row uses exactly one vector, and which vector a row uses follows from the stream alone.
 
@@ -171,7 +171,9 @@ Activation reads                  128
 Table reads per lane              128
 ================================  ============================================
 
-The lanes decode the low half of block ``b`` during its raw section, and its high half during the header and exponent section of block ``b+1``. A block therefore takes the larger of 128 cycles and its header and exponent beats plus 64. The throughput rule holds per block record: a record of ``B`` header and exponent beats takes ``max(128, B + 64)`` cycles when the stream and the activation store do not stall it, and a row of records of at most 64 such beats takes 1,024 cycles plus a fill of at most 16. Every record at 15 bits a weight or less has at most 56 header and exponent beats. A record of 120 beats averages 15 bits a weight.
+The lanes decode the low half of block ``b`` during its raw section, and its high half during the header and exponent section of block ``b+1``. A record of ``B`` header and exponent beats therefore takes ``max(128, B + 64)`` cycles when its chunks are well formed (words past the end of a long chunk can slow the port) and the stream and the activation store do not stall it. A row of records of at most 64 header and exponent beats takes 1,024 cycles plus a fill of at most 16, and every record at 15 bits a weight or less has at most 56 (a record of 120 beats averages 15 bits a weight). With seven lanes the low half takes 73 advances, so a record takes ``max(147, B + 73)`` cycles, and with six lanes it takes 171.
+
+The design thus meets the row time of 1,040 cycles record by record, not on the stream's average, and a row whose records mix densities can exceed 1,040 cycles although it averages 15 bits a weight. Rows that alternate four records of 10-bit codes (145 beats) with four of 15 words a lane (95 beats), 960 beats and exactly 15.0 bits a weight, take 1,092 cycles between results in either order (measured by ``make row-time``).
 
 At a tensor change the table record waits for the last row's codes to pass their table reads (at most 8 cycles after the row's last advance) and then takes 64 cycles to write the tables, so the next tensor's first advance comes at most 80 cycles after the last advance of the previous tensor.
 
@@ -187,7 +189,7 @@ Flag                 Cause                                                      
 ``chunk_overrun``    code that ends past its chunk                                 exponent 0 to block end
 ===================  ============================================================  ===========================
 
-When ``table_rejected`` or ``record_error`` is set, ``w_ready`` stays low until both are cleared over the ring. The beat after the offending record's header is then taken as the start of a new record, so the source must resend from a record boundary. A flag that the core sets in the same cycle as a ring write clears it stays set.
+``record_error`` is set when ingress parses the offending header, and ``table_rejected`` when the table check ends, about 12 cycles later. While either is set, ``w_ready`` stays low until both are cleared over the ring. After the clear, the beats that the port took after the offending header are parsed as records, so a source recovers from these flags with a core reset. A table record inside a row (after a block record that is not the row's last) sets ``record_error`` alone, and its counts are not checked. An error inside a row leaves the row open, and the block records after the clear complete it. A flag that the core sets in the same cycle as a ring write clears it stays set.
 
 Clocks and resets
 -----------------
@@ -203,7 +205,7 @@ Each reset input is synchronized in its own domain by three plain flip-flops, on
 
 **Core reset alone.** ``core_rst_n`` low for at least 16 ``core_clk`` cycles (the synchronizer, the lane clock gates, which the reset opens, and one more cycle). It empties every pipeline, buffer, ring pointer, FIFO and table, marks the activation store empty and the tables invalid, and drops the partial row. ``w_ready``, ``a_ready`` and ``r_valid`` are low from three cycles after the pin falls until two cycles after the synchronized reset ends. The core's copy of the control register returns to its reset value and is refreshed from the ring node within 200 ns of the reset's end. The ring node and its registers are not affected, and a ring access during a core reset completes, with counters read as 0 once the core reset has reached them.
 
-**Ring reset alone.** ``ring_rst_n`` low for at least 4 ``ring_clk`` cycles. It drops any partial frame, returns every ring register to its reset value, and restarts the crossing. ``ring_out_valid`` is low during the reset and in the cycle after it. The core's copy of the control register takes the reset value within 200 ns, so the core then stops taking beats (``enable`` is 0). The core pipeline and its data are not affected.
+**Ring reset alone.** ``ring_rst_n`` low for at least 4 ``ring_clk`` cycles. It drops any partial frame, returns every ring register to its reset value, and restarts the crossing. ``ring_out_valid`` is low during the reset and in the cycle after it. The core keeps its copy of the control register, and goes on taking beats, until the copy takes the reset value within 200 ns of the reset's end. The core then stops taking beats (``enable`` is 0). The core pipeline and its data are not affected.
 
 **Both together.** Each must meet its own length. At power-up, when both resets start together, the core reset must last at least 48 ``core_clk`` cycles, because the core side of the mailboxes is cleared by the ring reset, which takes up to three ``ring_clk`` cycles and two ``core_clk`` cycles to arrive there. A core reset released earlier finds the mailbox receiver in an unknown state and can load an unknown control word, so ``w_ready`` and ``a_ready`` can rise. The order of release is free.
 

@@ -258,8 +258,8 @@ def decode_lane(chunk, columns, limits, offsets, entries):
 class Decoder:
     """The stream as the block takes it: records in, rows of weights and flags out.
 
-    A record that stops the port (table_rejected or record_error) is taken to be its header alone, because
-    the source resumes from the next record boundary once the flags are cleared.
+    A record that stops the port (table_rejected or record_error) is taken to be its header alone, which holds
+    only when the port took no beat after that header before the flags were cleared.
     """
 
     def __init__(self, lanes=8):
