@@ -159,7 +159,7 @@ signoff: $(BUILD_DIR)/final.gds $(B_DIR)/final.gds
 
 # own sign-off measurements on the final layout
 .PHONY: views clock-slew clock-slew-bad cell-mix cell-mix-bad guard-bands guard-bands-bad scan-shift scan-shift-bad four-state four-state-bad \
-  eco-b-check eco-b-check-bad clock-slew-b setup-endpoints lane-clocks lane-clocks-bad pin-order port-slack
+  eco-b-check eco-b-check-bad clock-slew-b setup-endpoints lane-clocks lane-clocks-bad row-time pin-order port-slack
 SIGNOFF_REPORTS := $(BUILD_DIR)/reports/signoff
 
 clock-slew: $(BUILD_DIR)/final.odb
@@ -229,6 +229,48 @@ lane-clocks:
 
 lane-clocks-bad:
 	$(PYTHON) tb/lane_clocks.py --out $(BUILD_DIR)/lane_clocks_bad --bad
+
+# the row time of a stream that averages 15 bits a weight in records of 145 and 95 beats, beside the sign-off bench
+row-time:
+	$(PYTHON) tb/row_time.py --out $(BUILD_DIR)/row_time
+
+# The bench with the design at another lane count, which the sign-off bench never builds: the first row after
+# power-up and rows after a core reset that cut a block, each from several random register starts. A run passes
+# only on its line BENCH PASS.
+BENCH_LANES ?= 6
+BENCH_LANES_SEEDS ?= 1 2 3 4 5 6 7 8
+BENCH_LANES_DIR = $(BUILD_DIR)/bench_lanes$(BENCH_LANES)
+BENCH_LANES_CASES := lanes_power_up lanes_cut_row
+
+.PHONY: bench-lanes
+bench-lanes:
+	rm -rf $(BENCH_LANES_DIR)
+	mkdir -p $(BENCH_LANES_DIR)
+	$(PYTHON) -c "import sys, json, pathlib; sys.path[:0] = ['model', 'tb']; import make_cases, lane_clocks; \
+	  make_cases.write_lane_cases($(BENCH_LANES), '$(BENCH_LANES_DIR)/cases'); \
+	  lane_clocks.write_models(json.load(open('design.json')), pathlib.Path('$(BENCH_LANES_DIR)/models.sv'))"
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 -DBENCH_LANES=$(BENCH_LANES) \
+	  --Mdir $(BENCH_LANES_DIR)/obj --top-module wde_tb -o bench $(BENCH_LANES_DIR)/models.sv $(RTL_FILES) tb/wde_tb.sv \
+	  > $(BENCH_LANES_DIR)/build.log 2>&1 || { tail -n 20 $(BENCH_LANES_DIR)/build.log; echo "bench_lanes FAIL no build"; exit 1; }
+	@failed=0; \
+	for name in $(BENCH_LANES_CASES); do \
+	  for seed in $(BENCH_LANES_SEEDS); do \
+	    log=$(BENCH_LANES_DIR)/run.$$name.$$seed.log; \
+	    timeout 120 $(BENCH_LANES_DIR)/obj/bench +verilator+rand+reset+2 +verilator+seed+$$seed +case=$$name \
+	      +cases=$(BENCH_LANES_DIR)/cases +period_ns=1 > $$log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	      echo "PASS  $$name seed $$seed"; \
+	    else \
+	      echo "FAIL  $$name seed $$seed: $$(grep -m 1 "BENCH FAIL" $$log || echo "exit $$status, no BENCH PASS")"; \
+	      failed=$$((failed + 1)); \
+	    fi; \
+	  done; \
+	done; \
+	runs=$$(( $(words $(BENCH_LANES_CASES)) * $(words $(BENCH_LANES_SEEDS)) )); \
+	if [ $$failed -ne 0 ]; then echo "bench_lanes$(BENCH_LANES) FAIL $$failed of $$runs runs"; exit 1; fi; \
+	echo "bench_lanes$(BENCH_LANES) PASS $$runs runs"
 
 # scan shift through every chain and the four-state reset check, on the final netlist
 scan-shift: $(BUILD_DIR)/final.odb

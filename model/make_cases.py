@@ -28,7 +28,7 @@ OPS = {
     "RING_POST_READ": 0x1C, "RING_WAIT": 0x1D, "RING_CYCLES": 0x1E, "RING_FRAME": 0x1F, "RING_PAIR": 0x20,
     "EXPECT_DONE": 0x21, "CHECK_ROWS": 0x22, "ROWS_AT_RESET": 0x23, "WAIT_SENT_WITHIN": 0x24,
     "WAIT_LOAD_START": 0x25, "WAIT_LOAD": 0x26, "CTRL_AFTER_RESET": 0x27, "W_MAX": 0x28, "RESET_READ": 0x29,
-    "CASE": 0x7F,
+    "STREAM_BITS": 0x2A, "CASE": 0x7F,
 }
 
 REG_ID = 0
@@ -172,8 +172,9 @@ def workload_words(rng):
 
 class Case:
 
-    def __init__(self, name, seed, watchdog_us):
+    def __init__(self, name, seed, watchdog_us, lanes=8):
         self.name = name
+        self.lanes = lanes
         self.rng = random.Random(seed)
         self.stream = []
         self.act = []
@@ -182,7 +183,7 @@ class Case:
         self.vectors = []
         self.epoch = 0
         self.loads = 0
-        self.decoder = model.Decoder()
+        self.decoder = model.Decoder(lanes)
         self.row_blocks = 8
         self.op("CASE", watchdog_us, 0)
 
@@ -252,7 +253,7 @@ class Case:
 
     def core_reset(self):
         self.epoch += 1
-        self.decoder = model.Decoder()
+        self.decoder = model.Decoder(self.lanes)
         self.decoder.set_row_blocks(self.row_blocks)
 
     def row_index(self):
@@ -267,7 +268,7 @@ class Case:
                 if when != epoch:
                     continue
                 if current < len(vectors):
-                    expected.append(model.row_result(weights, vectors[current]))
+                    expected.append(model.row_result(weights, vectors[current], self.lanes))
                 else:
                     # a row that no load can serve; it is dropped by a reset before it can start
                     expected.append(0xFFFFFFFF)
@@ -929,6 +930,40 @@ def core_reset():
         rows(1, case.row_blocks)
         case.send()
         case.op("WAIT_RESULTS", 0, case.row_index())
+
+    # every port busy when the pin falls, with the store empty and three results held at the port
+    case.ctrl(1, 128)
+    rows(1, 1, last_use=True)
+    case.add(table.record())
+    case.load(gaussian_vector(rng, 128))
+    rows(1, 1, last_use=True)
+    case.send()
+    case.op("WAIT_RESULTS", 0, case.row_index())
+    case.op("R_MODE", 0, 2)
+    case.load(gaussian_vector(rng, 128))
+    rows(2, 1)
+    rows(1, 1, last_use=True)
+    case.send()
+    case.op("WAIT_SENT")
+    case.op("WAIT_CYCLES", 0, 600)
+
+    # The pin falls just after an edge, and a table, a load and r_ready follow from the second edge on. The
+    # ports take beats and results on the second and third edges, which the reset then drops, and must take
+    # nothing on the fourth.
+    case.op("CORE_RESET", 1)
+    case.core_reset()
+    start = case.add(table.record())[0]
+    case.op("JUMP", 0, start)
+    case.send()
+    case.load(gaussian_vector(rng, 128))
+    case.op("R_MODE", 0, 0)
+    case.op("CORE_RELEASE", 0, 16)
+    case.op("SKIP_RESULTS", 0, case.row_index())
+    case.op("RESET_READ")
+    case.op("WAIT_SENT_WITHIN", 0, 260)
+    rows(1, 1, last_use=True)
+    case.send()
+    case.op("WAIT_RESULTS", 0, case.row_index())
     case.op("WAIT_CYCLES", 0, 300)
     case.op("CHECK_ROWS")
     return case
@@ -970,7 +1005,8 @@ def ring_reset():
     case.send()
     case.op("WAIT_RESULTS", 0, 1)
 
-    # a ring reset in each cycle of a write frame and of its crossing
+    # A ring reset in each cycle of a write frame and of its crossing. In the first four steps a byte passes the
+    # node on the fourth edge after the pin falls, where ring_out_valid must already be low.
     for step in range(14):
         case.op("RING_POST_WRITE", REG_CTRL, running)
         case.op("RING_CYCLES", 0, step)
@@ -1161,6 +1197,77 @@ def resets():
     return case
 
 
+# cases for a build with fewer lanes, which make bench-lanes writes into its own folder
+
+class LaneCase(Case):
+
+    def block(self, table, weights, last_use=False):
+        return self.add(model.encode_block(table, weights, last_use, self.lanes))
+
+
+def lanes_power_up(lanes):
+    """The first row after power-up from a random start, whose only nonzero weight is +1.0 at column 0."""
+    case = LaneCase("lanes_power_up", 1414, 20, lanes)
+    rng = case.rng
+    sparse = model.Table.from_histogram({0x00: 1023, 0x7F: 1})
+    table = model.Table.from_histogram(llm_histogram())
+
+    case.ctrl(1, 128)
+    case.add(sparse.record())
+    case.load(gaussian_vector(rng, 128))
+    case.block(sparse, [bf16(0, 0x7F, 0)] + [0] * 1023, last_use=True)
+    case.add(table.record())
+    case.load(gaussian_vector(rng, 128))
+    case.block(table, block_random(rng, LLM_PROBABILITY), last_use=True)
+    case.send()
+    case.op("WAIT_RESULTS", 0, case.row_index())
+    case.op("WAIT_CYCLES", 0, 300)
+    case.op("CHECK_ROWS")
+    return case
+
+
+def lanes_cut_row(lanes):
+    """A core reset that cuts a row after each of the first twelve raw beats, each followed by a whole row."""
+    case = LaneCase("lanes_cut_row", 1515, 80, lanes)
+    rng = case.rng
+    table = model.Table.from_histogram(llm_histogram())
+
+    case.ctrl(1, 128)
+    case.add(table.record())
+    for beat in range(12):
+        case.load(gaussian_vector(rng, 128))
+        end = case.block(table, block_random(rng, LLM_PROBABILITY), last_use=True)[1]
+        case.send(end - model.RAW_BEATS + beat + 1)
+        case.op("WAIT_SENT")
+        case.op("WAIT_CYCLES", 0, 100)
+
+        case.op("CORE_RESET")
+        case.core_reset()
+        start = case.add(table.record())[0]
+        case.op("JUMP", 0, start)
+        case.op("SEND", 0, start + 1)
+        case.op("CORE_RELEASE", 0, 16)
+        case.op("SKIP_RESULTS", 0, case.row_index())
+        case.op("RESET_READ")
+        case.op("WAIT_SENT_WITHIN", 0, 260)
+
+        case.load(gaussian_vector(rng, 128))
+        case.block(table, block_random(rng, LLM_PROBABILITY), last_use=True)
+        case.send()
+        case.op("WAIT_RESULTS", 0, case.row_index())
+    case.op("WAIT_CYCLES", 0, 300)
+    case.op("CHECK_ROWS")
+    return case
+
+
+def write_lane_cases(lanes, folder):
+    for build in (lanes_power_up, lanes_cut_row):
+        case = build(lanes)
+        shutil.rmtree(os.path.join(folder, case.name), ignore_errors=True)
+        case.write(folder)
+        print(f"{case.name}: {lanes} lanes, {len(case.stream)} beats, {len(case.rows)} rows, {len(case.script)} commands")
+
+
 def bf16(sign, exponent, mantissa):
     return (sign << 15) | (exponent << 7) | mantissa
 
@@ -1326,8 +1433,50 @@ def stress():
     return case
 
 
+def row_time():
+    case = Case("row_time", 1313, 40)
+    case.table = model.Table.from_histogram(llm_histogram())
+    book = case.table.codebook()
+    ten = sorted(value for value, (_, length) in book.items() if length == 10)
+
+    def heavy():
+        return block_from_lanes([[case.rng.choice(ten) for _ in range(128)] for _ in range(8)], random_raw(case.rng))
+
+    def light():
+        return block_for_words(case.rng, case.table, LLM_PROBABILITY, [15] * 8)
+
+    case.ctrl(8, 1024)
+    case.load(gaussian_vector(case.rng, 1024))
+    case.add(case.table.record())
+    first_block = case.position
+
+    # Records of 145 and 95 beats make a 960-beat row, exactly 15 bits a weight on average. The rows alternate
+    # them, then take the four heavy ones first.
+    rows = 7
+    orders = [[heavy, light] * 4, [heavy] * 4 + [light] * 4]
+    for order in orders:
+        for _ in range(rows):
+            records = row_records(case, [make() for make in order])
+            assert len(records) == 960
+            case.add(records)
+    case.send()
+    case.op("WAIT_RESULTS", 0, len(orders) * rows)
+    case.op("WAIT_CYCLES", 0, 300)
+    case.op("CHECK_ROWS")
+    case.expect_register(REG_BLOCKS, 8 * len(orders) * rows)
+    case.expect_status(TABLES_VALID | VECTOR_LOADED)
+
+    # The bench only reports the row time of each order here, from the second row of the order on, and
+    # make row-time holds it to LIMIT_ROW_CYCLES. The loose bound still stops a stalled run.
+    case.op("LIMIT", 0, 2 * LIMIT_ROW_CYCLES)
+    for group in range(len(orders)):
+        case.op("ROW_CYCLES", group * rows + 1, group * rows + rows - 1)
+    case.op("STREAM_BITS", first_block, case.position)
+    return case
+
+
 CASES = [workload, skew, mixed, tensors, malformed, activation, backpressure, core_reset, ring_reset, resets,
-         arithmetic, stress]
+         arithmetic, stress, row_time]
 
 
 def main():

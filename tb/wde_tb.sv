@@ -11,7 +11,12 @@ module wde_tb;
   localparam int QUIET_CYCLES = 200;
   localparam logic [31:0] CTRL_RESET = 32'h0400_0800;
   localparam logic [31:0] CTRL_MASK = 32'h07FF_0F01;
-  localparam logic [31:0] ID_VALUE = 32'h5744_4508;
+`ifdef BENCH_LANES
+  localparam int LANES = `BENCH_LANES;
+`else
+  localparam int LANES = 8;
+`endif
+  localparam logic [31:0] ID_VALUE = {24'h574445, 8'(LANES)};
   localparam logic [2:0] REG_ID = 3'd0;
   localparam logic [2:0] REG_CTRL = 3'd1;
   localparam logic [2:0] REG_STATUS = 3'd2;
@@ -66,6 +71,7 @@ module wde_tb;
   localparam logic [7:0] OP_CTRL_AFTER_RESET = 8'h27;
   localparam logic [7:0] OP_W_MAX = 8'h28;
   localparam logic [7:0] OP_RESET_READ = 8'h29;
+  localparam logic [7:0] OP_STREAM_BITS = 8'h2A;
   localparam logic [7:0] OP_CASE = 8'h7F;
 
   // ports
@@ -91,7 +97,12 @@ module wde_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
+  // only a build outside the sign-off bench sets another lane count
+`ifdef BENCH_LANES
+  wde #(.LANES(LANES)) dut (
+`else
   wde dut (
+`endif
     .w_valid(w_valid),
     .w_ready(w_ready),
     .w_data(w_data),
@@ -121,6 +132,7 @@ module wde_tb;
   logic [31:0] expected [RESULT_DEPTH];
   logic [63:0] script [SCRIPT_DEPTH];
   string case_name = "";
+  string case_folder = "tests/cases";
   int unsigned seed = 1;
   int expected_rows = 0;
   real core_period = 1.0;
@@ -203,9 +215,13 @@ module wde_tb;
     end
     core_pin_before = core_rst_n;
 
-    // three cycles of synchronizer each way, one cycle of slack on both sides
-    core_window = core_low_edges >= 5 && (!core_rst_n || core_high_edges <= 4);
+    // The reset reaches the logic on the fourth edge after the pin falls, so nothing may transfer on that edge.
+    // The ports stay low up to the second edge after the synchronized reset ends, the fifth after the pin rises.
+    core_window = core_low_edges >= 4 && (!core_rst_n || core_high_edges <= 5);
     core_settled = core_rst_n && core_high_edges > 8;
+    if (!core_rst_n && core_low_edges == 4 && ((w_valid && w_ready) || (a_valid && a_ready) || (r_valid && r_ready)))
+      fail($sformatf("transfer on the fourth edge of the core reset (weight %0b, activation %0b, result %0b)",
+                     w_valid && w_ready, a_valid && a_ready, r_valid && r_ready));
     if (core_window && w_ready)
       fail("w_ready high during core reset");
     if (core_window && a_ready)
@@ -227,7 +243,9 @@ module wde_tb;
       ring_high_edges = ring_high_edges + 1;
     end
     ring_pin_before = ring_rst_n;
-    ring_window = ring_low_edges >= 5 && (!ring_rst_n || ring_high_edges <= 4);
+
+    // low from the fourth edge after the pin falls to the cycle after the synchronized reset ends
+    ring_window = ring_low_edges >= 4 && (!ring_rst_n || ring_high_edges <= 4);
     if (ring_window && ring_out_valid)
       fail("ring_out_valid high during ring reset");
 
@@ -604,29 +622,65 @@ module wde_tb;
   // core reset at a random phase; the sources stop before the pin falls and stay stopped release_time told
   logic [31:0] phase_random = 32'h2545_F491;
 
-  task automatic core_reset_assert();
-    @(posedge core_clk);
-    phase_random = next_random(phase_random);
-    w_stopped = 1'b1;
-    a_stopped = 1'b1;
-    #(core_period * (0.05 + 0.9 * real'(phase_random % 1000) / 1000.0));
-    core_rst_n = 1'b0;
-    core_assert_time = $realtime;
-    core_was_reset = 1'b1;
-    rows_at_assert = rows_since_reset;
-    rows_since_reset = 0;
-    repeat (5) @(posedge core_clk);
+  task automatic forget_taken(input int next_load);
     tables_taken = 0;
     blocks_started = 0;
     blocks_ended = 0;
     record_left = 0;
     loads_done = 0;
-    load_next = loads_issued;
+    load_next = next_load;
     load_beat = 0;
     a_gap = 0;
     w_gap = 0;
+  endtask
+
+  // With offered set, the pin falls 0.1 cycle after an edge and the task returns at once, so that the ops
+  // behind it offer a stream, a load and result ready from the second edge on.
+  bit offered_reset = 1'b0;
+  int offered_edges = 0;
+  int offered_beat = 0;
+  int offered_load = 0;
+
+  task automatic core_reset_assert(input bit offered);
+    @(posedge core_clk);
+    phase_random = next_random(phase_random);
+    if (!offered) begin
+      w_stopped = 1'b1;
+      a_stopped = 1'b1;
+    end
+    #(core_period * (offered ? 0.1 : (0.05 + 0.9 * real'(phase_random % 1000) / 1000.0)));
+    core_rst_n = 1'b0;
+    core_assert_time = $realtime;
+    core_was_reset = 1'b1;
+    rows_at_assert = rows_since_reset;
+    rows_since_reset = 0;
+    if (offered) begin
+      offered_edges = 0;
+      offered_reset = 1'b1;
+      return;
+    end
+    repeat (5) @(posedge core_clk);
+    forget_taken(loads_issued);
     a_stopped = 1'b0;
   endtask
+
+  // What the ports take before the reset reaches the logic is lost with it, so once the reset is there the
+  // stream and the load start again where they stood at the first edge.
+  always @(posedge core_clk)
+    if (offered_reset) begin
+      offered_edges = offered_edges + 1;
+      if (offered_edges == 1) begin
+        offered_beat = w_index;
+        offered_load = load_next;
+      end
+      if (offered_edges == 4) begin
+        if (!w_valid || !a_valid || !r_ready)
+          fail("the sources did not offer on the fourth edge of the core reset");
+        forget_taken(offered_load);
+        w_index = offered_beat;
+        offered_reset = 1'b0;
+      end
+    end
 
   task automatic core_reset_release(input int length);
     real release_time;
@@ -656,7 +710,7 @@ module wde_tb;
   endtask
 
   // block-record beats of the stream between two beats, found from the record headers
-  task automatic block_bits(input int first, input int last);
+  task automatic block_bits(input int first, input int last, input bit each_record);
     int index;
     int beats;
     int records;
@@ -670,7 +724,7 @@ module wde_tb;
     while (index < last) begin
       length = record_length(stream[index]);
       if (stream[index][3:0] == 4'd2) begin
-        if (length < 116 || length > 120)
+        if (each_record && (length < 116 || length > 120))
           fail($sformatf("block record at beat %0d has %0d beats, outside 14.5 to 15 bits a weight", index, length));
         beats = beats + length;
         records = records + 1;
@@ -718,10 +772,11 @@ module wde_tb;
       r_random = r_random ^ (seed * 13);
       phase_random = phase_random ^ (seed * 17);
     end
-    $readmemh({"tests/cases/", case_name, "/stream.hex"}, stream);
-    $readmemh({"tests/cases/", case_name, "/act.hex"}, act_words);
-    $readmemh({"tests/cases/", case_name, "/expect.hex"}, expected);
-    $readmemh({"tests/cases/", case_name, "/script.hex"}, script);
+    void'($value$plusargs("cases=%s", case_folder));
+    $readmemh({case_folder, "/", case_name, "/stream.hex"}, stream);
+    $readmemh({case_folder, "/", case_name, "/act.hex"}, act_words);
+    $readmemh({case_folder, "/", case_name, "/expect.hex"}, expected);
+    $readmemh({case_folder, "/", case_name, "/script.hex"}, script);
     if (script[0][63:56] != OP_CASE)
       fail("script does not start with its case entry");
     watchdog_ns = 1000.0 * script[0][55:32];
@@ -811,7 +866,7 @@ module wde_tb;
         end
         OP_W_MAX: if (w_index > b)
           fail($sformatf("%0d weight beats taken, at most %0d may be taken behind four outstanding rows", w_index, b));
-        OP_CORE_RESET: core_reset_assert();
+        OP_CORE_RESET: core_reset_assert(a[0]);
         OP_CORE_RELEASE: core_reset_release(b);
         OP_RING_RESET: ring_reset_assert();
         OP_RING_RELEASE: ring_reset_release(b);
@@ -826,7 +881,8 @@ module wde_tb;
           if (mean > limit)
             fail($sformatf("mean row time %0.2f cycles, more than %0d", mean, limit));
         end
-        OP_BLOCK_BITS: block_bits(a, b);
+        OP_BLOCK_BITS: block_bits(a, b, 1'b1);
+        OP_STREAM_BITS: block_bits(a, b, 1'b0);
         OP_LOAD_AFTER: begin
           wait_load(a + 1, 1'b1);
           if (w_index <= b || load_first[a] <= w_taken[b])
