@@ -21,16 +21,16 @@ The plan was reviewed against the requirements by reading, in two rounds, before
      - ``+case=skew``
    * - R3. Records alternating 133 and 107 beats average 15 bits a weight but take 1,044 cycles a row.
      - serious
-     - The throughput rule holds per block record, at max(128, B + 64) cycles.
-     - ``+case=mixed``, ``+case=workload``
+     - Not fixed. A record takes max(128, B + 64) cycles, so the row time is met only by rows whose records each have at most 64 header and exponent beats, and a row of 145- and 95-beat records at exactly 15.0 bits a weight takes 1,092 cycles. The miss is listed in ``signoff/pending`` (``row_time``).
+     - ``make row-time`` (fails), ``+case=mixed``, ``+case=workload``
    * - R4. A table record right after a tensor's last row rewrote the tables while the high half of the last block still decoded.
      - serious
      - The table waits for the last code's table read, a table inside a row is a record error, and the gap at a tensor change is stated.
      - ``+case=tensors``, ``+case=malformed``
    * - R5. With six lanes an advance spans the low half and the staging macro, and a block boundary.
      - serious
-     - Raw bytes in column order, a realignment register, and per-block lane cycles of 128, 147 and 171.
-     - synthesis at 6, 7 and 8 lanes (``runs/lanes.txt``)
+     - Raw bytes in column order, a realignment register cleared by the core reset, and per-block lane cycles of 128, 147 and 171.
+     - synthesis at 6, 7 and 8 lanes (``runs/lanes.txt``), ``make bench-lanes`` at 6 and 7 lanes (the first row after power-up from random starts, and rows after a reset that cuts a block's raw section)
    * - R6. A tensor with one exponent value has one 1-bit code (Kraft sum 1/2) and was rejected.
      - serious
      - An incomplete code is legal, a Kraft sum over 1 is rejected, and an unmatched window is a decode error.
@@ -77,8 +77,8 @@ The plan was reviewed against the requirements by reading, in two rounds, before
      - ``+case=skew``, ``+case=workload``
    * - S4. An asynchronously asserted reset reaches thousands of synchronous reset inputs inside their setup window, so ``r_valid`` or ``w_ready`` can stay high for a cycle after the logic behind them was cleared.
      - serious
-     - Both edges of each reset pass three plain flip-flops, the reset net is timed as an ordinary path, and the latency is part of the minimum length.
-     - ``+case=core_reset``, ``+case=resets``, timing of the reset paths
+     - Both edges of each reset pass three plain flip-flops, the reset net is timed as an ordinary path, and the latency is part of the minimum length. Each of ``w_ready``, ``a_ready``, ``r_valid`` and ``ring_out_valid`` is its register ANDed with the inverted synchronized reset, so it is low from the cycle in which the reset arrives and nothing transfers on the edge where the logic takes it.
+     - ``+case=core_reset`` (every port busy when the pin falls), ``+case=ring_reset``, ``+case=resets``, timing of the reset paths
    * - S5. Choosing the lane count nearest 50,000 cells could select 7 lanes, whose rows take at least 1,171 cycles.
      - serious
      - Eight lanes are kept, since only eight meet the locked 1,040-cycle row time. Six and seven are synthesized for the record.
@@ -165,10 +165,10 @@ The resets are tested at their minimum lengths: 16 ``core_clk`` cycles for the c
    * - Both resets together
      - power-up of every run, ``+case=resets`` (asserted together, ring released first, core released first)
    * - From a random start state
-     - ``+case=resets``, each reset at a random point of four rows in flight and at a random phase of its clock. The power-up reset from random and all-ones states is run by ``gatesim`` on the netlists. The RTL runs start from zeros.
+     - ``+case=resets``, each reset at a random point of four rows in flight and at a random phase of its clock. The power-up reset from random and all-ones states is run by ``gatesim`` on the netlists. The sign-off bench's RTL runs start from zeros, and ``make bench-lanes`` runs the RTL at six and seven lanes from eight random starts.
    * - In each cycle of a transfer between clocks
      - ``+case=resets``: after a ring reset that restarts both mailboxes, a one-word load sets ``vector_loaded`` and a ``CTRL`` write frame follows. The core reset is asserted in each ``core_clk`` cycle from the load to 75 cycles later, in two passes, and the ring reset in each ``ring_clk`` cycle from four cycles before the frame to 13 cycles after its start. ``+case=core_reset`` and ``+case=ring_reset`` reset the core and the ring in each ``ring_clk`` cycle of a ``CTRL`` frame.
    * - An access in the first cycle after each reset ends
      - core reset: a table header beat and an activation load are offered through the reset, and the header must be taken within 260 cycles of the release (``+case=core_reset``, ``+case=resets``). Ring reset: a ``CTRL`` write frame in the first ``ring_clk`` cycle after the release, taken whole or not at all (``+case=ring_reset``).
    * - Ports and registers after each reset
-     - every run that resets: the register read above, ``w_ready``, ``a_ready`` and ``r_valid`` low while the core reset acts, ``ring_out_valid`` low while the ring reset acts, and no weight beat taken while the core's ``CTRL`` holds ``enable`` at 0 after a ring reset
+     - every run that resets: the register read above, ``w_ready``, ``a_ready`` and ``r_valid`` low from the fourth ``core_clk`` edge after the pin falls to the fifth after it rises, no transfer on that fourth edge, ``ring_out_valid`` low from the fourth ``ring_clk`` edge after its pin falls to the fourth after it rises, and no weight beat taken while the core's ``CTRL`` holds ``enable`` at 0 after a ring reset

@@ -74,9 +74,10 @@ B_DIR := build/$(DESIGN)_b$(SUFFIX)
 SIGNOFF_VARS := $(if $(SUFFIX),-D suffix=$(SUFFIX) -D a_build=$(BUILD_DIR) -D b_build=$(B_DIR))
 B_FUNC_SDC := $(SDC_FILE) eco/wde_b.sdc
 B_SHIFT_SDC := constraints/wde_shift.sdc eco/wde_b.sdc
-# The pins at which B's route stopped on release 1.0's layout lose their nets' wires from the first try there.
-# Another variant's layout starts with none.
-B_UNROUTE_SEED := $(if $(SUFFIX),,eco/eco_b_hold_unroute.txt)
+# Pins whose nets lose their wires from the first try of B's route. eco/eco_b_hold_unroute.txt holds the pin at
+# which B's route stopped on release 1.0's layout (commit ca78b02) and serves that layout only, so a new layout
+# starts with none.
+B_UNROUTE_SEED :=
 B_HOLD := ECO_THRESHOLD=5 ECO_MARGIN=5 ECO_PREFIX=eco_b_hold BUILD_DIR=$(B_DIR)
 
 eco-b: $(B_DIR)/final.gds
