@@ -7,7 +7,7 @@ rm -rf $out
 mkdir -p $out
 placed=build/wde/global_legal.odb
 compact_placed=build/wde-compact/global_legal.odb
-steps="model fp_units function lane_clocks lane_clocks_bad synth floorplan global early floorplan_check floorplan_check_bad
+steps="model fp_units function lane_clocks lane_clocks_bad bench_lanes6 bench_lanes7 synth floorplan global early floorplan_check floorplan_check_bad
   compact_synth compact_floorplan compact_global compact_early compact_floorplan_check"
 
 # Each step leaves its verdict in its own file, because some run side by side.
@@ -33,6 +33,8 @@ start=$SECONDS
   step function signoff run signoff/wde.toml --only lock,design,bench,coverage,mutants -j 4 --out $out/function
   step lane_clocks make lane-clocks
   step lane_clocks_bad make lane-clocks-bad
+  step bench_lanes6 make bench-lanes BENCH_LANES=6
+  step bench_lanes7 make bench-lanes BENCH_LANES=7
 } &
 function_checks=$!
 
