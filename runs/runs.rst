@@ -348,3 +348,12 @@ Each run is named in the table and, where it decided something, has its own reco
      - not run
      - 11,361 (without taps)
      - 83,387
+   * - ``reset-1`` (``reset-1.rst``)
+     - RTL benches: the ports held low in the cycle the reset arrives and the realignment register cleared, each seen to fail on release 1.0's RTL and pass after; ``make bench-lanes`` at 6 and 7 lanes; ``make row-time`` reads 1,092 cycles on a mixed row of 15.0 bits a weight
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -50,7 +50,7 @@ Placed cells leave out the taps. The trials ran on release 1.0's core, and the d
 
 ## RTL freeze
 
-The RTL is frozen from commit 7f3fb76 on, with the outline above (measured on the first full pass, whose placement reached 56.5% utilization on it). A later RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen from commit 7f3fb76 on, with the outline above (measured on the first full pass, whose placement reached 56.5% utilization on it). A later RTL change needs a reason from a report, a review or a failing test. Commit b56404b is the only one since release 1.0: two faults at reset, each shown by a failing test (`runs/reset-1.rst`).
 
 ## Documents
 
@@ -86,12 +86,12 @@ The project needs the `signoff` command installed on the machine (`signoff help`
 
 | Command | Result |
 | --- | --- |
-| `make ci` | the test command, 13 to 18 minutes (run ci-1, 14 minutes with the compact variant): the model's tests, the FP unit check, `signoff run --only lock,design,bench,coverage,mutants` and the lane clock check on 4 cores, beside the flow through `make global` of both variants, then `signoff run --early` and the floorplan check on each placed database, with the broken copy of release 1.0's |
+| `make ci` | the test command, 13 to 18 minutes (run ci-1, 14 minutes with the compact variant): the model's tests, the FP unit check, `signoff run --only lock,design,bench,coverage,mutants`, the lane clock check and `make bench-lanes` at 6 and 7 lanes on 4 cores, beside the flow through `make global` of both variants, then `signoff run --early` and the floorplan check on each placed database, with the broken copy of release 1.0's |
 | `VARIANT=compact` | any target below on the compact variant, in `build/wde-compact/` and `build/wde_b-compact/`, signed off as `wde-compact` and `wde_b-compact` (`flow/variants/`) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `gds` | stepping A, one stage each, into `build/wde/` |
 | `make global` | CI's placement in `build/wde/global_legal.odb`: global placement without timing, scan chains, legalization, the supply pins and the macro grid |
 | `make eco-b` | stepping B from A's final database, into `build/wde_b/`: the slew and hold sessions, the route, the final database and GDS |
-| `make signoff` | rebuilds what changed of both steppings up to GDS, then runs `signoff run` on `signoff/wde.toml` and `signoff/wde_b.toml` and, side by side with them, the own checks below, and fails if any of them fails (`SIGNOFF_ARGS=--record` passes the flag on; `signoff` refuses `--record` and `--release` together, so a release run is one of its own after the record) |
+| `make signoff` | rebuilds what changed of both steppings up to GDS, then runs `signoff run` on `signoff/wde.toml` and `signoff/wde_b.toml` and, side by side with them, the own checks below with `make row-time`, and fails if any of them fails that `signoff/pending` does not list, or ends open, not signed off, when each failure is listed (`SIGNOFF_ARGS=--record` passes the flag on; `signoff` refuses `--record` and `--release` together, so a release run is one of its own after the record) |
 | `make scan-shift`, `four-state`, `clock-slew`, `cell-mix`, `guard-bands`, `eco-b-check`, `lane-clocks` | one own check each, and each with `-bad` the same check on a broken copy, which must fail |
 | `make clock-slew-b` | the clock slew check on stepping B |
 | `make views` | hand-off views of both steppings in `build/wde/views/` and `build/wde_b/views/`: Liberty and SPEF at each corner, abstract LEF, netlist, GDS, the SDC of each mode |
@@ -102,6 +102,8 @@ The project needs the `signoff` command installed on the machine (`signoff help`
 | `make area-report` | standard-cell area by class and unit at synthesis, placement, clock tree and route, in `build/wde/reports/area_report.txt` (`runs/area-1.0.txt` for release 1.0) |
 | `make place-judge` | a global route of the placement with ideal clocks: area, wire, east-column fit, setup and hold of both modes at both corners, nets over 95 ps |
 | `make synth-count` | synthesis at 6, 7 and 8 lanes, counts in `runs/lanes.txt` |
+| `make bench-lanes` | the bench with the design at 6 lanes (`BENCH_LANES=7` for seven) from eight random starts: the first row after power-up, and rows after a core reset that cuts a block |
+| `make row-time` | the row time of a stream of exactly 15.0 bits a weight whose rows mix 145- and 95-beat records, against 1,040 cycles (fails, listed in `signoff/pending`) |
 | `python3 model/make_cases.py` | rewrites `tests/cases/` |
 
 Each stage reruns only when the content of its inputs changes. Floorplan and placement run on 6 threads, the clock tree, repair and hold sessions on 8 and the detailed router on 14, fixed in the Makefile, so a run repeats exactly. A clean checkout of commit 5377fa2 rebuilt synthesis, floorplan, placement and the clock tree bit for bit. `THREADS` (default 3, the only count measured to the end) sets the sign-off runs. The base variant keeps release 1.0's stamps, and its synthesis, floorplan and placement were rebuilt byte-equal to release 1.0's after the variants came in. A compact stage's stamp holds the variant's name and settings.
