@@ -112,6 +112,10 @@ Faults found after the reviews
      - minor
      - No RTL change, because ``ROW_BLOCKS`` is read at the start of each row as specified. After a ring reset the source must rewrite ``CTRL`` before it sends another row. ``+case=ring_reset`` writes ``ROW_BLOCKS`` and ``ACT_BEATS`` as 0, which the core takes as 8 and 1,024 like the reset values, and ``+case=resets`` resets the ring alone only after the stream has drained.
      - ``+case=ring_reset``, ``+case=resets``
+   * - F5. A row's last beat, then the next row's first header, and the stream stops or ``enable`` falls before that record's exponent beats. Near the end of its chunk each lane waited for the first word of its next chunk once the next header had been parsed, and that word never came, so the row's last advances and its result never did (at 6, 7 and 8 lanes).
+     - serious
+     - A lane waits for the next chunk's first word only once that word is in its ring. Otherwise it goes on, and the chunk switch refills from the ring, as it does when the next header is not yet parsed.
+     - ``+case=backpressure,drain`` (32 stops behind a row of one or two blocks, the header alone and ``enable`` = 0 after it among them, each against the result latency), ``make bench-lanes`` at 6 and 7 lanes
 
 Area recovery plan
 ------------------

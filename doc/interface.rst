@@ -47,7 +47,7 @@ A load is ``ACT_BEATS`` beats, beat ``j`` holding activation word ``j``. ``a_rea
 Result port
 -----------
 
-One result leaves for each row, in row order, through a four-entry FIFO. ``r_ready`` may stay low for any time. When the FIFO and the reducer hold four rows, the next row does not start, and the weight stream stops behind it without loss. A row that has started always completes, so its result appears even when the stream stops after the row's last beat, with ``r_valid`` rising at most 123 cycles after that beat's transfer while ``r_ready`` is high (134 with seven lanes, 146 with six). If the stream stops after the header of the next block record instead, the result can wait for that record's first exponent beats, because a lane near the end of its chunk then waits for the first word of its next chunk.
+One result leaves for each row, in row order, through a four-entry FIFO. ``r_ready`` may stay low for any time. When the FIFO and the reducer hold four rows, the next row does not start, and the weight stream stops behind it without loss. A row that has started always completes, so its result appears even when the stream stops after the row's last beat, with ``r_valid`` rising at most 123 cycles after that beat's transfer while ``r_ready`` is high (134 with seven lanes, 146 with six).
 
 Register ring
 -------------

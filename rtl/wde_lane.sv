@@ -431,18 +431,22 @@ module wde_lane #(
 
   // lane ready
   // a block's last advance comes without notice. in a well-formed chunk the last code starts at
-  // most 41 bits before the chunk end, so from there on the next chunk's first word must be held.
+  // most 41 bits before the chunk end, so from there on the next chunk's first word must be held
+  // once it is in the ring. a lane never waits for a word that has not been written, since the
+  // port may not take it until the row has drained. the chunk switch then refills from the ring.
   logic [2:0] words_held;
   logic       rest_held;
   logic       bits_held;
   logic       near_end;
   logic       next_held;
+  logic       head_written;
 
+  assign head_written = (head_unread != 9'd0) && (head_unread <= 9'd256);
   assign words_held = 3'(buffer_count) + 3'(land_word);
   assign rest_held = {3'd0, words_held} >= words_left;
   assign bits_held = (words_held > 3'd1) || ((words_held == 3'd1) && !word_done && (word_select[12:0] != 13'd0));
   assign near_end = (words_ahead < 6'd2) || ((words_ahead == 6'd2) && (word_select[22:0] == 23'd0));
-  assign next_held = (chunk_count < 3'd2) || (next_length == 6'd0) || head_valid;
+  assign next_held = (chunk_count < 3'd2) || (next_length == 6'd0) || head_valid || !head_written;
   assign lane_ready = chunk_known
                    && (overrun || rest_held || bits_held)
                    && (next_held || !(overrun || near_end));
