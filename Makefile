@@ -235,12 +235,12 @@ row-time:
 	$(PYTHON) tb/row_time.py --out $(BUILD_DIR)/row_time
 
 # The bench with the design at another lane count, which the sign-off bench never builds: the first row after
-# power-up and rows after a core reset that cut a block, each from several random register starts. A run passes
-# only on its line BENCH PASS.
+# power-up, rows after a core reset that cut a block, and rows that drain while the stream stops behind them, each
+# from several random register starts. A run passes only on its line BENCH PASS.
 BENCH_LANES ?= 6
 BENCH_LANES_SEEDS ?= 1 2 3 4 5 6 7 8
 BENCH_LANES_DIR = $(BUILD_DIR)/bench_lanes$(BENCH_LANES)
-BENCH_LANES_CASES := lanes_power_up lanes_cut_row
+BENCH_LANES_CASES := lanes_power_up lanes_cut_row drain
 
 .PHONY: bench-lanes
 bench-lanes:

@@ -65,7 +65,7 @@
       "+case=tensors",
       "+case=malformed",
       "+case=act",
-      "+case=backpressure",
+      "+case=backpressure,drain",
       "+case=core_reset",
       "+case=ring_reset",
       "+case=resets",

@@ -28,7 +28,7 @@ OPS = {
     "RING_POST_READ": 0x1C, "RING_WAIT": 0x1D, "RING_CYCLES": 0x1E, "RING_FRAME": 0x1F, "RING_PAIR": 0x20,
     "EXPECT_DONE": 0x21, "CHECK_ROWS": 0x22, "ROWS_AT_RESET": 0x23, "WAIT_SENT_WITHIN": 0x24,
     "WAIT_LOAD_START": 0x25, "WAIT_LOAD": 0x26, "CTRL_AFTER_RESET": 0x27, "W_MAX": 0x28, "RESET_READ": 0x29,
-    "STREAM_BITS": 0x2A, "CASE": 0x7F,
+    "STREAM_BITS": 0x2A, "DRAIN": 0x2B, "CASE": 0x7F,
 }
 
 REG_ID = 0
@@ -49,6 +49,9 @@ ROW_ACTIVE = 0x400
 LIMIT_ROW_CYCLES = 1040
 FILL = 16
 TENSOR_GAP = 80
+
+# cycles from a row's last beat to its result at each lane count
+DRAIN_CYCLES = {8: 123, 7: 134, 6: 146}
 
 # reset sweeps, in cycles of their own clock: the core reset from the load on, past both crossings, and the ring
 # reset from four cycles before the frame on
@@ -1260,8 +1263,106 @@ def lanes_cut_row(lanes):
     return case
 
 
+def exponent_beats(span):
+    return span[1] - span[0] - 1 - model.RAW_BEATS
+
+
+def next_header(row, next_row):
+    return next_row[0][0] + 1
+
+
+def drain_cuts(blocks):
+    """Where the stream stops behind a row R and the row S that follows it, each as a name, a first stop inside R
+    or None, and the stop in S. Spans are (start, end) of each block record."""
+    cuts = [
+        ("last beat", None, lambda row, next_row: next_row[0][0]),
+        ("one exponent beat", None, lambda row, next_row: next_row[0][0] + 2),
+        ("some exponent beats", None, lambda row, next_row: next_row[0][0] + 1 + exponent_beats(next_row[0]) // 2),
+        ("all but one exponent beat", None, lambda row, next_row: next_row[0][0] + exponent_beats(next_row[0])),
+        ("all exponent beats", None, lambda row, next_row: next_row[0][0] + 1 + exponent_beats(next_row[0])),
+        ("some raw beats", None, lambda row, next_row: next_row[0][0] + 1 + exponent_beats(next_row[0]) + 8),
+        ("all but one raw beat", None, lambda row, next_row: next_row[0][1] - 1),
+        ("inside R's exponent beats", lambda row: row[-1][0] + 1 + exponent_beats(row[-1]) // 2, next_header),
+        ("inside R's raw beats", lambda row: row[-1][0] + 1 + exponent_beats(row[-1]) + 20, next_header),
+    ]
+    if blocks == 2:
+        cuts += [
+            ("first block", None, lambda row, next_row: next_row[0][1]),
+            ("second header", None, lambda row, next_row: next_row[1][0] + 1),
+            ("second block's exponent beats", None,
+             lambda row, next_row: next_row[1][0] + 1 + exponent_beats(next_row[1]) // 2),
+            ("between R's blocks", lambda row: row[0][1], next_header),
+        ]
+    return cuts
+
+
+def drain(lanes=8):
+    """Rows whose result must leave within DRAIN_CYCLES of their last beat wherever the stream stops after it."""
+    case = LaneCase("drain", 1616, 100, lanes)
+    rng = case.rng
+    table = model.Table.from_histogram(llm_histogram())
+
+    case.op("LIMIT", 0, DRAIN_CYCLES[lanes])
+    case.ctrl(1, 1024)
+    case.load(gaussian_vector(rng, 1024))
+    case.op("WAIT_LOADS")
+
+    def new_row(blocks):
+        return [case.block(table, block_random(rng, LLM_PROBABILITY)) for _ in range(blocks)]
+
+    def stop(blocks, inside, cut, hold=0, table_behind=False):
+        row = new_row(blocks)
+        if table_behind:
+            case.add(table.record())
+        next_row = new_row(blocks)
+        if inside:
+            # the lanes run dry inside R before its rest comes
+            case.send(inside(row))
+            case.op("WAIT_SENT")
+            case.op("WAIT_CYCLES", 0, 300)
+        case.send(cut(row, next_row))
+        case.op("DRAIN", case.row_index() - 2, row[-1][1] - 1)
+        case.op("WAIT_SENT")
+        if hold:
+            case.op("WAIT_CYCLES", 0, hold)
+        case.send()
+
+    for blocks in (1, 2):
+        if blocks == 2:
+            case.op("WAIT_RESULTS", 0, case.row_index())
+            case.ctrl(2, 1024)
+
+        # a table and a row at full rate, then the next header alone for a while
+        case.add(table.record())
+        stop(blocks, None, next_header, hold=1000)
+
+        # the same, with enable cleared before the rest of the record is offered
+        row = new_row(blocks)
+        next_row = new_row(blocks)
+        case.send(next_header(row, next_row))
+        case.op("WAIT_SENT")
+        case.op("RING_WRITE", REG_CTRL, ctrl_value(blocks, 1024, 0))
+        case.op("WAIT_CYCLES", 0, 150)
+        case.send()
+        case.op("W_QUIET", 0, 300)
+        case.op("DRAIN", case.row_index() - 2, row[-1][1] - 1)
+        case.ctrl(blocks, 1024)
+
+        for _, inside, cut in drain_cuts(blocks):
+            stop(blocks, inside, cut)
+
+        # a table record behind R, cut after its header, inside it, and after it with the next header
+        for beats in (1, 3, model.TABLE_BEATS + 1):
+            stop(blocks, None, lambda row, next_row: row[-1][1] + beats, table_behind=True)
+
+    case.op("WAIT_RESULTS", 0, case.row_index())
+    case.op("WAIT_CYCLES", 0, 300)
+    case.op("CHECK_ROWS")
+    return case
+
+
 def write_lane_cases(lanes, folder):
-    for build in (lanes_power_up, lanes_cut_row):
+    for build in (lanes_power_up, lanes_cut_row, drain):
         case = build(lanes)
         shutil.rmtree(os.path.join(folder, case.name), ignore_errors=True)
         case.write(folder)
@@ -1476,7 +1577,7 @@ def row_time():
 
 
 CASES = [workload, skew, mixed, tensors, malformed, activation, backpressure, core_reset, ring_reset, resets,
-         arithmetic, stress, row_time]
+         arithmetic, stress, row_time, drain]
 
 
 def main():

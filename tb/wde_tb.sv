@@ -72,6 +72,7 @@ module wde_tb;
   localparam logic [7:0] OP_W_MAX = 8'h28;
   localparam logic [7:0] OP_RESET_READ = 8'h29;
   localparam logic [7:0] OP_STREAM_BITS = 8'h2A;
+  localparam logic [7:0] OP_DRAIN = 8'h2B;
   localparam logic [7:0] OP_CASE = 8'h7F;
 
   // ports
@@ -132,11 +133,13 @@ module wde_tb;
   logic [31:0] expected [RESULT_DEPTH];
   logic [63:0] script [SCRIPT_DEPTH];
   string case_name = "";
+  string cases_left = "";
   string case_folder = "tests/cases";
   int unsigned seed = 1;
   int expected_rows = 0;
   real core_period = 1.0;
   real watchdog_ns = 1.0e6;
+  real watchdog_end = 0.0;
   bit ready_to_run = 1'b0;
   bit powered = 1'b0;
 
@@ -738,6 +741,105 @@ module wde_tb;
   // script
   int limit = 0;
 
+  // the result of a row against the transfer of its last beat, with limit as the latency
+  task automatic drain_check(input int row, input int beat);
+    longint start;
+    int past;
+    start = cycle;
+    while (w_index <= beat) begin
+      @(posedge core_clk);
+      if (cycle - start > WAIT_LIMIT)
+        fail($sformatf("beat %0d not taken", beat));
+    end
+    while (result_index <= row && cycle - w_taken[beat] <= limit)
+      @(posedge core_clk);
+
+    // beats after the row's last one that the port took up to its result
+    past = 0;
+    while (beat + 1 + past < w_index && (result_index <= row || w_taken[beat + 1 + past] <= result_cycle[row]))
+      past = past + 1;
+    if (result_index <= row) begin
+      fail($sformatf("row %0d: no result %0d cycles after its last beat %0d, %0d beats taken past it", row, limit, beat, past));
+    end else begin
+      $display("row %0d: result %0d cycles after its last beat %0d, at most %0d, %0d beats taken past it", row,
+               result_cycle[row] - w_taken[beat], beat, limit, past);
+      if (result_cycle[row] - w_taken[beat] > limit)
+        fail($sformatf("row %0d: result %0d cycles after its last beat, more than %0d", row, result_cycle[row] - w_taken[beat], limit));
+    end
+  endtask
+
+  // A run may name several cases, separated by commas. They run in turn, each from both resets at their
+  // minimum lengths as after power-up.
+  longint case_start = 0;
+
+  task automatic read_case();
+    int comma;
+    comma = cases_left.len();
+    for (int index = 0; index < cases_left.len(); index++)
+      if (cases_left[index] == ",") begin
+        comma = index;
+        break;
+      end
+    case_name = cases_left.substr(0, comma - 1);
+    cases_left = comma < cases_left.len() ? cases_left.substr(comma + 1, cases_left.len() - 1) : "";
+
+    for (int index = 0; index < STREAM_DEPTH; index++) begin
+      stream[index] = '0;
+      w_taken[index] = 0;
+    end
+    for (int index = 0; index < ACT_DEPTH; index++)
+      act_words[index] = '0;
+    for (int index = 0; index < LOAD_DEPTH; index++) begin
+      load_offset[index] = 0;
+      load_beats[index] = 1;
+      load_first[index] = 0;
+      load_started[index] = 1'b0;
+    end
+    for (int index = 0; index < RESULT_DEPTH; index++) begin
+      expected[index] = '0;
+      result_cycle[index] = 0;
+    end
+    for (int index = 0; index < SCRIPT_DEPTH; index++)
+      script[index] = {OP_END, 56'h0};
+
+    $readmemh({case_folder, "/", case_name, "/stream.hex"}, stream);
+    $readmemh({case_folder, "/", case_name, "/act.hex"}, act_words);
+    $readmemh({case_folder, "/", case_name, "/expect.hex"}, expected);
+    $readmemh({case_folder, "/", case_name, "/script.hex"}, script);
+    if (script[0][63:56] != OP_CASE)
+      fail("script does not start with its case entry");
+    watchdog_ns = 1000.0 * script[0][55:32];
+    watchdog_end = $realtime + watchdog_ns;
+    for (int index = 1; index < SCRIPT_DEPTH; index++)
+      if (script[index][63:56] == OP_END) begin
+        expected_rows = script[index][31:0];
+        break;
+      end
+    case_start = cycle;
+  endtask
+
+  task automatic next_case();
+    wait (!ring_request);
+    ring_reset_assert();
+    core_reset_assert(1'b0);
+    read_case();
+    w_index = 0;
+    w_limit = 0;
+    w_stopped = 1'b0;
+    w_gap_percent = 0;
+    a_gap_percent = 0;
+    loads_issued = 0;
+    forget_taken(0);
+    result_index = 0;
+    r_mode = 0;
+    mask = 32'hFFFF_FFFF;
+    limit = 0;
+    ring_reset_release(4);
+    core_reset_release(48);
+    repeat (6) @(posedge ring_clk);
+    reset_read();
+  endtask
+
   initial begin
     logic [7:0] op;
     int a;
@@ -750,21 +852,8 @@ module wde_tb;
     bit right;
     logic [31:0] first_data;
 
-    for (int index = 0; index < STREAM_DEPTH; index++)
-      w_taken[index] = 0;
-    for (int index = 0; index < LOAD_DEPTH; index++) begin
-      load_offset[index] = 0;
-      load_beats[index] = 1;
-      load_first[index] = 0;
-      load_started[index] = 1'b0;
-    end
-    for (int index = 0; index < RESULT_DEPTH; index++)
-      result_cycle[index] = 0;
-    for (int index = 0; index < SCRIPT_DEPTH; index++)
-      script[index] = {OP_END, 56'h0};
-
     $timeformat(-9, 2, " ns", 12);
-    if (!$value$plusargs("case=%s", case_name))
+    if (!$value$plusargs("case=%s", cases_left))
       fail("no +case given");
     if ($value$plusargs("seed=%d", seed)) begin
       w_random = w_random ^ seed;
@@ -773,18 +862,7 @@ module wde_tb;
       phase_random = phase_random ^ (seed * 17);
     end
     void'($value$plusargs("cases=%s", case_folder));
-    $readmemh({case_folder, "/", case_name, "/stream.hex"}, stream);
-    $readmemh({case_folder, "/", case_name, "/act.hex"}, act_words);
-    $readmemh({case_folder, "/", case_name, "/expect.hex"}, expected);
-    $readmemh({case_folder, "/", case_name, "/script.hex"}, script);
-    if (script[0][63:56] != OP_CASE)
-      fail("script does not start with its case entry");
-    watchdog_ns = 1000.0 * script[0][55:32];
-    for (int index = 1; index < SCRIPT_DEPTH; index++)
-      if (script[index][63:56] == OP_END) begin
-        expected_rows = script[index][31:0];
-        break;
-      end
+    read_case();
     ready_to_run = 1'b1;
 
     // both resets at their minimum lengths from power-up
@@ -810,9 +888,14 @@ module wde_tb;
         OP_END: begin
           if (result_index != b)
             fail($sformatf("%0d results at the end, %0d rows", result_index, b));
-          $display("%s: %0d rows checked in %0d cycles", case_name, b, cycle);
-          $display("BENCH PASS");
-          $finish;
+          $display("%s: %0d rows checked in %0d cycles", case_name, b, cycle - case_start);
+          if (cases_left == "") begin
+            $display("BENCH PASS");
+            $finish;
+          end
+          next_case();
+          pc = 1;
+          op = OP_CASE;
         end
         OP_SEND: w_limit = b;
         OP_WAIT_SENT: wait_sent(WAIT_LIMIT, cycle, "send");
@@ -883,6 +966,7 @@ module wde_tb;
         end
         OP_BLOCK_BITS: block_bits(a, b, 1'b1);
         OP_STREAM_BITS: block_bits(a, b, 1'b0);
+        OP_DRAIN: drain_check(a, int'(b));
         OP_LOAD_AFTER: begin
           wait_load(a + 1, 1'b1);
           if (w_index <= b || load_first[a] <= w_taken[b])
@@ -934,7 +1018,8 @@ module wde_tb;
 
   initial begin
     wait (ready_to_run);
-    #(watchdog_ns);
+    while ($realtime < watchdog_end)
+      #(watchdog_end - $realtime);
     fail($sformatf("watchdog after %0.0f ns", watchdog_ns));
   end
 
