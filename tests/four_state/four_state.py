@@ -203,16 +203,44 @@ def run_check(netlist_path, out_dir, label="four_state"):
     return True, failing
 
 
+# the nearest flop behind a net, through the gating logic
+def nearest_flop(netlist, library, net, depth=4):
+    frontier = [net]
+    seen = set(frontier)
+    for _ in range(depth):
+        found = []
+        ahead = []
+        for bit in frontier:
+            driver, _, _ = netlist.source(bit)
+            if driver is None or driver[0] != "pin":
+                continue
+            instance = driver[1]
+            if gatesim.is_flop(instance.master):
+                found.append(driver)
+                continue
+            for pin, bits in instance.pins.items():
+                if pin in library.output_pins(instance.master):
+                    continue
+                for other in bits:
+                    if other not in seen:
+                        seen.add(other)
+                        ahead.append(other)
+        if len(found) > 1:
+            names = ", ".join(sorted(driver[1].name for driver in found))
+            raise CheckError(f"{len(found)} flops at the same depth behind {net}: {names}")
+        if found:
+            return found[0]
+        frontier = ahead
+    raise CheckError(f"no flop within {depth} gates behind {net}")
+
+
 # The flop behind r_valid gets its own output as its D input, so no reset or load reaches it and it stays
-# at X from the start.
+# at X from the start. The reset gating of the port lies between the flop and the output.
 def bad_netlist(netlist_path, out_dir):
     library = gatesim.CellLibrary()
     netlist = gatesim.Netlist(netlist_path)
     netlist.connect(library)
-    driver, _, _ = netlist.source("r_valid")
-    if driver is None or driver[0] != "pin" or not gatesim.is_flop(driver[1].master):
-        raise CheckError(f"r_valid is driven by {gatesim.describe(driver)}, not by a flop")
-    flop, pin = driver[1], driver[2]
+    flop, pin = nearest_flop(netlist, library, "r_valid")[1:]
     output = netlist.verilog[netlist.pin_net(flop, pin)]
     statement = netlist.text[flop.start:flop.end]
     changed, count = re.subn(r"\.D\s*\([^()]*\)", lambda match: f".D({output})", statement)
