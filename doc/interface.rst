@@ -42,7 +42,7 @@ Weight port
 Activation port
 ---------------
 
-A load is ``ACT_BEATS`` beats, beat ``j`` holding activation word ``j``. ``a_ready`` is high only while ``enable`` is 1 and the store is empty or a load is in progress, so a load offered during a row waits until the row that carries ``last_use`` has finished its reads. A load offered while the store holds a vector that no row has released waits the same way. The vector then serves every row up to and including the next one whose first header has ``last_use`` set.
+A load is ``ACT_BEATS`` beats, beat ``j`` holding activation word ``j``. ``a_ready`` is high only while ``enable`` is 1 and the store is empty or a load is in progress, so a load offered during a row waits until the row that carries ``last_use`` has finished its reads. A load offered while the store holds a vector that no row has released waits the same way. The vector then serves every row up to and including the next one whose first header has ``last_use`` set. A row advances only once its vector is complete, so rows taken during a load wait for its last beat, also while ``enable`` is 0.
 
 Result port
 -----------
