@@ -1,11 +1,12 @@
 PYTHON_EXE ?= python3
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: cts route eco final gds eco-b
+.PHONY: cts route eco eco-setup final gds eco-b
 
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
 eco: $(BUILD_DIR)/eco.odb
+eco-setup: $(BUILD_DIR)/eco_setup.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
@@ -48,10 +49,18 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb FORCE
 	  $(POST_ROUTE_HOLD) ECO_MODE=shift ECO_CORNER=fast ECO_INPUT=eco_shift_slow.odb ECO_OUTPUT=eco.odb ECO_ROUTE=1 \
 	    THREADS=$(ROUTE_THREADS) SDC_FILE=constraints/wde_shift.sdc $(OPENROAD) -no_init -exit flow/eco.tcl; })
 
+# setup on the extracted wires of the ECO's layout, by threshold flavour swaps that keep every wire
+$(BUILD_DIR)/eco_setup.odb: $(BUILD_DIR)/eco.odb FORCE
+	$(call stage,eco_setup,$< flow/extract.tcl flow/eco_setup.tcl $(FLOW_COMMON) $(SDC_FILE),,\
+	  { EXTRACT_DB=$< EXTRACT_SPEF=$(BUILD_DIR)/eco_setup_input.spef $(OPENROAD) -no_init -exit flow/extract.tcl && \
+	  SETUP_INPUT=eco.odb SETUP_SPEF=eco_setup_input.spef SETUP_OUTPUT=eco_setup.odb THREADS=$(BACKEND_THREADS) \
+	    BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(SDC_FILE) $(OPENROAD) -no_init -exit flow/eco_setup.tcl; })
+
 # final database, DEF, netlist, parasitics and timing
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco.odb FORCE
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco_setup.odb FORCE
 	$(call stage,final,$< flow/finish.tcl $(FLOW_COMMON) $(SDC_FILE),,\
-	  THREADS=$(BACKEND_THREADS) BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(SDC_FILE) $(OPENROAD) -no_init -exit flow/finish.tcl)
+	  FINISH_INPUT=eco_setup.odb THREADS=$(BACKEND_THREADS) BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(SDC_FILE) \
+	  $(OPENROAD) -no_init -exit flow/finish.tcl)
 
 # GDS from the final DEF, with the kit's layer map and cell layouts
 # The kit ships no layout for the fakeram macros, so they stay empty cells.

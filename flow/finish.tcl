@@ -4,12 +4,13 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 source $flow_dir/setup.tcl
 
-read_db $build_dir/eco.odb
+set input [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "eco.odb"}]
+read_db $build_dir/$input
 set block [ord::get_db_block]
 
 # layout checks
 check_placement -verbose
-if {![design_is_routed -verbose]} { utl::error FLW 30 "eco.odb has unrouted nets" }
+if {![design_is_routed -verbose]} { utl::error FLW 30 "$input has unrouted nets" }
 
 # Extraction drops the router's patches from the database, so every view of the layout is written first.
 write_db $build_dir/final.odb
