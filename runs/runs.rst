@@ -357,3 +357,12 @@ Each run is named in the table and, where it decided something, has its own reco
      - not run
      - not run
      - not run
+   * - ``signoff-10`` (``signoff-10.rst``)
+     - both steppings laid out on commit b56404b's RTL from an empty build folder, ``make signoff --record``: SIGNOFF PASS for A (28 checks) and B (29), ``four_state_bad`` failed to build its bad copy behind the new port gate; superseded by signoff-11
+     - A +26.7, B +16.2
+     - A 0, B 0
+     - A +5.2, B +3.5
+     - 0
+     - 0 router violations in A and B
+     - A 13,050.8, B 13,059.6
+     - A 103,513, B 103,624 (placed, with taps)

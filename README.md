@@ -4,7 +4,7 @@ Parnassus-WDE is the weight-decompression GEMV front end of an LLM decode accele
 
 ![routed layout](runs/layout.png)
 
-The final layout of stepping A in run signoff-9 (`make picture`), with the standard cells coloured by unit and the macros outlined and named, and without fill, decap and tap cells. Registers take their unit from their names and the other cells from the cells that share their nets, and multiply-reduce includes the MACs of all eight lanes.
+The final layout of stepping A in run signoff-11 (`make picture`), with the standard cells coloured by unit and the macros outlined and named, and without fill, decap and tap cells. Registers take their unit from their names and the other cells from the cells that share their nets, and multiply-reduce includes the MACs of all eight lanes.
 
 Status: release 1.0 is commit ca78b02. Its run signoff-9 (`runs/signoff-9.rst`) rebuilt both steppings from an empty build folder: stepping A to GDS in 2 hours 48 minutes, on a layout equal to signoff-6's to signoff-8's, and stepping B, the hold and slew ECO on A's routed layout, in 80 minutes more. Both sign off and pass their release runs against the record: A with SIGNOFF PASS under `--release` (setup +11.2 ps, hold +2.2 ps), and B with SIGNOFF PASS under `--record` and then under `--release` (setup +12.5 ps, hold +2.9 ps, no signal pin over 110 ps). A last `make signoff THREADS=3 SIGNOFF_ARGS=--release` in the same build found every stage up to date and passed as a whole: both release runs (SIGNOFF PASS, 29 checks for A and 30 for B) and every own check with its bad copy rejected. The views and port slack of both steppings were written by `make views port-slack` in that build. The run started from commit d62b195 and moved to ca78b02 before B began; ca78b02 changes only B's slew session, which A does not read. The RTL is frozen (see below). The area recovery of release 1.1 is in progress as a variant beside it (see Area recovery).
 
@@ -50,7 +50,7 @@ Placed cells leave out the taps. The trials ran on release 1.0's core, and the d
 
 ## RTL freeze
 
-The RTL is frozen from commit 7f3fb76 on, with the outline above (measured on the first full pass, whose placement reached 56.5% utilization on it). A later RTL change needs a reason from a report, a review or a failing test. Commit b56404b is the only one since release 1.0: two faults at reset, each shown by a failing test (`runs/reset-1.rst`).
+The RTL is frozen from commit 7f3fb76 on, with the outline above (measured on the first full pass, whose placement reached 56.5% utilization on it). A later RTL change needs a reason from a report, a review or a failing test. Two commits have changed it since release 1.0, each for faults shown by a failing test: b56404b, two faults at reset (`runs/reset-1.rst`), and 3444437, a lane that waited for a word the port had not taken (`doc/design_review.rst`, F5). Release 1.0.1 lays out both.
 
 ## Documents
 
@@ -68,7 +68,7 @@ The RTL is frozen from commit 7f3fb76 on, with the outline above (measured on th
 | Folder | Content |
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file, top `wde` |
-| `tb/` | self-checking testbench `wde_tb`, twelve runs, and the lane clock check |
+| `tb/` | self-checking testbench `wde_tb`, twelve runs of thirteen cases, and the lane clock check |
 | `model/` | reference model and the generator of `tests/cases/` |
 | `tests/cases/` | bench inputs and expected results written by the model |
 | `tests/fp_units/` | FP32 adder and BF16 multiplier against a bit-exact Python model |
@@ -88,7 +88,7 @@ The project needs the `signoff` command installed on the machine (`signoff help`
 | --- | --- |
 | `make ci` | the test command, 13 to 18 minutes (run ci-1, 14 minutes with the compact variant): the model's tests, the FP unit check, `signoff run --only lock,design,bench,coverage,mutants`, the lane clock check and `make bench-lanes` at 6 and 7 lanes on 4 cores, beside the flow through `make global` of both variants, then `signoff run --early` and the floorplan check on each placed database, with the broken copy of release 1.0's |
 | `VARIANT=compact` | any target below on the compact variant, in `build/wde-compact/` and `build/wde_b-compact/`, signed off as `wde-compact` and `wde_b-compact` (`flow/variants/`) |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `gds` | stepping A, one stage each, into `build/wde/` |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `eco-setup`, `final`, `gds` | stepping A, one stage each, into `build/wde/` (`eco-setup`: flavour swaps on the routed layout's paths under +20 ps, `build/wde/reports/eco_setup_summary.txt`) |
 | `make global` | CI's placement in `build/wde/global_legal.odb`: global placement without timing, scan chains, legalization, the supply pins and the macro grid |
 | `make eco-b` | stepping B from A's final database, into `build/wde_b/`: the slew and hold sessions, the route, the final database and GDS |
 | `make signoff` | rebuilds what changed of both steppings up to GDS, then runs `signoff run` on `signoff/wde.toml` and `signoff/wde_b.toml` and, side by side with them, the own checks below with `make row-time`, and fails if any of them fails that `signoff/pending` does not list, or ends open, not signed off, when each failure is listed (`SIGNOFF_ARGS=--record` passes the flag on; `signoff` refuses `--record` and `--release` together, so a release run is one of its own after the record) |
@@ -102,11 +102,11 @@ The project needs the `signoff` command installed on the machine (`signoff help`
 | `make area-report` | standard-cell area by class and unit at synthesis, placement, clock tree and route, in `build/wde/reports/area_report.txt` (`runs/area-1.0.txt` for release 1.0) |
 | `make place-judge` | a global route of the placement with ideal clocks: area, wire, east-column fit, setup and hold of both modes at both corners, nets over 95 ps |
 | `make synth-count` | synthesis at 6, 7 and 8 lanes, counts in `runs/lanes.txt` |
-| `make bench-lanes` | the bench with the design at 6 lanes (`BENCH_LANES=7` for seven) from eight random starts: the first row after power-up, and rows after a core reset that cuts a block |
+| `make bench-lanes` | the bench with the design at 6 lanes (`BENCH_LANES=7` for seven) from eight random starts: the first row after power-up, rows after a core reset that cuts a block, and the result latency of rows behind which the stream stops (`drain`) |
 | `make row-time` | the row time of a stream of exactly 15.0 bits a weight whose rows mix 145- and 95-beat records, against 1,040 cycles (fails, listed in `signoff/pending`) |
 | `python3 model/make_cases.py` | rewrites `tests/cases/` |
 
-Each stage reruns only when the content of its inputs changes. Floorplan and placement run on 6 threads, the clock tree, repair and hold sessions on 8 and the detailed router on 14, fixed in the Makefile, so a run repeats exactly. A clean checkout of commit 5377fa2 rebuilt synthesis, floorplan, placement and the clock tree bit for bit. `THREADS` (default 3, the only count measured to the end) sets the sign-off runs. The base variant keeps release 1.0's stamps, and its synthesis, floorplan and placement were rebuilt byte-equal to release 1.0's after the variants came in. A compact stage's stamp holds the variant's name and settings.
+Each stage reruns only when the content of its inputs changes. Floorplan and placement run on 6 threads, the clock tree, repair and hold sessions on 8 and the detailed router on 14, fixed in the Makefile, so a run repeats exactly. A clean checkout of commit 5377fa2 rebuilt synthesis, floorplan, placement and the clock tree bit for bit. `THREADS` (default 3, the only count measured to the end) sets the sign-off runs. A compact stage's stamp holds the variant's name and settings.
 
 The own checks cover what `signoff` does not measure: a scan shift through all sixteen chains of the final netlist (Icarus), a four-state simulation in which no handshake or scan output is unknown after the resets, the slew at every pin of the clock network at each corner and mode against 80 ps (both steppings), the SLVT share and utilization, the stepping A guard bands (hold endpoints within 5 ps of failure, signal nets over 110 ps, and B's bars: at most 1,000 nets over 95 ps, no fast hold endpoint under 10 ps with under 20 ps of setup, setup WNS at least +10 ps), stepping B's bounds (hold buffers under 10% of the cell area, at most 4% of A's instances disturbed, macros unmoved), and a bench run on the RTL that watches every lane's gated clock. The design is one flat level, so flat timing across a hierarchy and the `levels` check have nothing to judge. B's macros are held by `make eco-b-check` rather than by `[frozen]` placement, which would also count the resized drivers that legalization shifts.
 
