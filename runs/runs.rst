@@ -365,4 +365,4 @@ Each run is named in the table and, where it decided something, has its own reco
      - 0
      - 0 router violations in A and B
      - A 13,050.8, B 13,059.6
-     - A 103,513, B 103,624 (placed, with taps)
+     - A 103,513, B 103,624 (sign-off figure placed_cells)
