@@ -116,6 +116,10 @@ Faults found after the reviews
      - serious
      - A lane waits for the next chunk's first word only once that word is in its ring. Otherwise it goes on, and the chunk switch refills from the ring, as it does when the next header is not yet parsed.
      - ``+case=backpressure,drain`` (32 stops behind a row of one or two blocks, the header alone and ``enable`` = 0 after it among them, each against the result latency), ``make bench-lanes`` at 6 and 7 lanes
+   * - F6. Port budgets are taken against the port register whose clock arrival lies nearest the mean over the corners that a session loads. A's setup session loads two corners and read the path from ``r_ready`` at +23.2 ps, the guard-band check loads the slow corner alone and read it at 7.6 ps against its +10 ps bar, and ``make port-slack`` read B's at -7.6 ps, while both sign-offs passed (run signoff-11).
+     - serious
+     - The setup session's target is +30 ps, so every path, a port path with either reference included, ends above the guard-band bar.
+     - ``make guard-bands``, ``make port-slack``, ``runs/signoff-11.rst``
 
 Area recovery plan
 ------------------

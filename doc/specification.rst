@@ -272,9 +272,11 @@ Hold after routing   0 ps         only endpoints that extraction leaves below 0 
 Signal slew          about 99 ps  ``repair_design -slew_margin 38`` on 160 ps, under B's 110 ps with 10% to spare
 Capacitance          10% margin   keeps the drivers that the slew repair chose
 Clock slew           about 60 ps  the tree is built to 60 ps at the slow corner against the 80 ps limit
-Setup after routing  +20 ps       cells on the paths under it take a faster threshold flavour on the extracted
+Setup after routing  +30 ps       cells on the paths under it take a faster threshold flavour on the extracted
                                   layout, wires kept, while the hold through each stays at 3 ps; no repair runs
-                                  after the detailed route, and B's sessions cost about 10 ps of setup
+                                  after the detailed route, B's sessions cost up to 15 ps of setup, and a port
+                                  path reads up to 16 ps less with the slow corner alone as the budget's
+                                  reference
 ===================  ===========  =============================================================================
 
 Without these, about a third of A's repaired hold endpoints and about 2% of its nets would need B's attention. The routed database of A is measured for the hold endpoints within 5 ps of failure and the signal nets over 110 ps (``make guard-bands``), and the counts are recorded in ``runs/``. The same check fails A where B would find more than its budget allows:

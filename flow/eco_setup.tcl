@@ -19,7 +19,7 @@ foreach corner $flow_corners { read_spef -corner $corner $build_dir/$::env(SETUP
 unset_case_analysis [get_ports scan_en]
 set_dont_use $dont_use_cells
 
-set target 20.0
+set target 30.0
 set rounds 6
 set endpoints_a_round 400
 # A faster cell moves data earlier, so a swap is kept only while the hold slack through the cell stays at this

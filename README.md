@@ -88,7 +88,7 @@ The project needs the `signoff` command installed on the machine (`signoff help`
 | --- | --- |
 | `make ci` | the test command, 13 to 18 minutes (run ci-1, 14 minutes with the compact variant): the model's tests, the FP unit check, `signoff run --only lock,design,bench,coverage,mutants`, the lane clock check and `make bench-lanes` at 6 and 7 lanes on 4 cores, beside the flow through `make global` of both variants, then `signoff run --early` and the floorplan check on each placed database, with the broken copy of release 1.0's |
 | `VARIANT=compact` | any target below on the compact variant, in `build/wde-compact/` and `build/wde_b-compact/`, signed off as `wde-compact` and `wde_b-compact` (`flow/variants/`) |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `eco-setup`, `final`, `gds` | stepping A, one stage each, into `build/wde/` (`eco-setup`: flavour swaps on the routed layout's paths under +20 ps, `build/wde/reports/eco_setup_summary.txt`) |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `eco-setup`, `final`, `gds` | stepping A, one stage each, into `build/wde/` (`eco-setup`: flavour swaps on the routed layout's paths under +30 ps, `build/wde/reports/eco_setup_summary.txt`) |
 | `make global` | CI's placement in `build/wde/global_legal.odb`: global placement without timing, scan chains, legalization, the supply pins and the macro grid |
 | `make eco-b` | stepping B from A's final database, into `build/wde_b/`: the slew and hold sessions, the route, the final database and GDS |
 | `make signoff` | rebuilds what changed of both steppings up to GDS, then runs `signoff run` on `signoff/wde.toml` and `signoff/wde_b.toml` and, side by side with them, the own checks below with `make row-time`, and fails if any of them fails that `signoff/pending` does not list, or ends open, not signed off, when each failure is listed (`SIGNOFF_ARGS=--record` passes the flag on; `signoff` refuses `--record` and `--release` together, so a release run is one of its own after the record) |
