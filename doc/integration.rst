@@ -28,21 +28,21 @@ Each reset is synchronized inside the block by three flip-flops on both edges, s
 Port budgets
 ------------
 
-Each budget is the input or output delay that the block leaves to the top, against the mean clock arrival at the port registers. Every port is driven by ``BUFx2_ASAP7_75t_R`` and loaded with 10 fF in the block's constraints. The table gives the worst slack of the paths from and to each interface's ports, setup at the slow corner and hold at the fast one, over both modes (``make port-slack``), on the final layouts of run signoff-11, where both steppings signed off.
+Each budget is the input or output delay that the block leaves to the top, against the mean clock arrival at the port registers. Every port is driven by ``BUFx2_ASAP7_75t_R`` and loaded with 10 fF in the block's constraints. The table gives the worst slack of the paths from and to each interface's ports, setup at the slow corner and hold at the fast one, over both modes (``make port-slack``), on the final layouts of run signoff-12, where both steppings signed off.
 
 =============  ==========  =====================  =====================
 Interface      Budget      A setup / hold (ps)    B setup / hold (ps)
 =============  ==========  =====================  =====================
 weight         0.40 ns     +80.1 / +13.5          +80.4 / +8.5
 activation     0.45 ns     +32.1 / +12.8          +32.3 / +7.8
-result         0.50 ns     +7.6 / +16.8           -7.6 / +11.8
+result         0.50 ns     +45.7 / +14.9          +40.3 / +9.9
 ring           4.0 ns      +829.9 / +19.2         +829.9 / +14.2
 scan shift     4.0 ns      +5,685.2 / +5.1        +5,693.5 / +5.5
 =============  ==========  =====================  =====================
 
-``w_ready``, ``a_ready`` and ``r_valid`` are each their register ANDed with the inverted synchronized core reset, so the output paths start at the last flip-flop of the core reset synchronizer. The weight interface's worst setup path is that path to ``w_ready``. The result interface's worst path in both steppings runs from ``r_ready`` to the result FIFO (``u_reduce.queue``).
+``w_ready``, ``a_ready`` and ``r_valid`` are each their register ANDed with the inverted synchronized core reset, so the output paths start at the last flip-flop of the core reset synchronizer. The weight interface's worst setup path is that path to ``w_ready``.
 
-The budget's reference is the clock pin of the port register closest to the mean clock arrival over the corners that are loaded. ``make port-slack`` loads one corner a session, so at the slow corner it takes a register whose clock arrives at 327.0 ps, while sign-off, which loads all three corners, takes ``g_lane[5].u_lane.buffer_word[74]``, whose clock arrives at 315.3 ps at the slow corner. B's ``r_ready`` path therefore reads -7.6 ps here and +3.7 ps in B's sign-off (``build/signoff/wde_b/timing/func/SS``), which passes. A top that times ``r_ready`` against the slow-corner mean alone must give B's result interface about 8 ps more.
+The budget's reference is the clock pin of the port register closest to the mean clock arrival over the corners that are loaded, so a port path's slack depends on them. ``make port-slack`` loads one corner a session, and at the slow corner it took a register whose clock arrives at 327.0 ps on signoff-11's layout, while sign-off, which loads all three corners, took ``g_lane[5].u_lane.buffer_word[74]`` at 315.3 ps. B's path from ``r_ready`` to the result FIFO then read -7.6 ps here and +3.7 ps in B's sign-off. A's setup session has repaired to +30 ps since, and the table reads every budget met with either reference.
 
 Views
 -----

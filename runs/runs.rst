@@ -366,3 +366,21 @@ Each run is named in the table and, where it decided something, has its own reco
      - 0 router violations in A and B
      - A 13,050.8, B 13,059.6
      - A 103,513, B 103,624 (sign-off figure placed_cells)
+   * - ``signoff-11`` (``signoff-11.rst``)
+     - both steppings on commit 3444437's RTL from an empty build folder, with A's new setup session at +20 ps after its ECO; ``make signoff --record``: SIGNOFF PASS for A (28 checks) and B (29), ``guard_bands`` failed on A's setup WNS with the slow corner alone (7.6 ps against 10 ps)
+     - A +20.4, B +3.7
+     - A 0, B 0
+     - A +2.5, B +2.5
+     - 0
+     - 0 router violations in A and B
+     - A 13,087.2, B 13,094.7
+     - A 103,513, B 103,585 (sign-off figure placed_cells)
+   * - ``signoff-12`` (``signoff-12.rst``)
+     - signoff-11's build from A's setup session on, at +30 ps (commit 5a0cf1c), B again, ``make signoff --record``: SIGNOFF PASS for A (28 checks) and B (29), every own check passed but the listed ``row_time`` (release 1.0.1)
+     - A +31.5, B +36.9
+     - A 0, B 0
+     - A +2.5, B +2.5
+     - 0
+     - 0 router violations in A and B
+     - A 13,087.2, B 13,094.8
+     - A 103,513, B 103,585 (sign-off figure placed_cells)

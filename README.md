@@ -6,34 +6,35 @@ Parnassus-WDE is the weight-decompression GEMV front end of an LLM decode accele
 
 The final layout of stepping A in run signoff-11 (`make picture`), with the standard cells coloured by unit and the macros outlined and named, and without fill, decap and tap cells. Registers take their unit from their names and the other cells from the cells that share their nets, and multiply-reduce includes the MACs of all eight lanes.
 
-Status: release 1.0 is commit ca78b02. Its run signoff-9 (`runs/signoff-9.rst`) rebuilt both steppings from an empty build folder: stepping A to GDS in 2 hours 48 minutes, on a layout equal to signoff-6's to signoff-8's, and stepping B, the hold and slew ECO on A's routed layout, in 80 minutes more. Both sign off and pass their release runs against the record: A with SIGNOFF PASS under `--release` (setup +11.2 ps, hold +2.2 ps), and B with SIGNOFF PASS under `--record` and then under `--release` (setup +12.5 ps, hold +2.9 ps, no signal pin over 110 ps). A last `make signoff THREADS=3 SIGNOFF_ARGS=--release` in the same build found every stage up to date and passed as a whole: both release runs (SIGNOFF PASS, 29 checks for A and 30 for B) and every own check with its bad copy rejected. The views and port slack of both steppings were written by `make views port-slack` in that build. The run started from commit d62b195 and moved to ca78b02 before B began; ca78b02 changes only B's slew session, which A does not read. The RTL is frozen (see below). The area recovery of release 1.1 is in progress as a variant beside it (see Area recovery).
+Status: release 1.0.1 is commit 5a0cf1c. It lays out the RTL of commit 3444437, which mends two faults at reset and a lane that waited for a word the port had not taken, in both steppings. Run signoff-12 (`runs/signoff-12.rst`) built it: synthesis to A's ECO stage in run signoff-11 (`runs/signoff-11.rst`) from an empty build folder, then A's setup session, A's final stage and stepping B, the hold and slew ECO on A's routed layout. Both steppings sign off under `--record` (SIGNOFF PASS, 28 checks for A and 29 for B; setup +31.5 ps and +36.9 ps, hold +2.5 ps each). Every own check passes and rejects its bad copy except `row_time`, a listed miss of the row time (below), so `make signoff` ends open. No release run against the record was made (`signoff run --release`), and the views and port slack of both steppings were written by `make views port-slack` in that build. Release 1.0 is commit ca78b02 (run signoff-9); B's unroute list `eco/eco_b_hold_unroute.txt` serves its layout only and runs at that commit. The RTL is frozen (see below). The area recovery of release 1.1 waits as the variant `compact` beside it (see Area recovery).
 
 ## Targets
 
 | Target | Specification | Stepping A | Stepping B | Run |
 | --- | --- | --- | --- | --- |
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup WNS +11.2 ps (func), +5,082 ps (shift), TNS 0 | +12.5 ps (func), +5,038 ps (shift), TNS 0 | signoff-9 |
-| Hold | 5 ps uncertainty (A), 10 ps (B), at SS and FF | worst +2.2 ps (FF), +8.7 ps (SS) | +2.9 ps (FF), +4.4 ps (SS) | signoff-9 |
-| Max transition | 160 ps signal (A), 110 ps (B), 80 ps clock | no signal pin over 160 ps, worst 147.2 ps (SS); clock 69.2 ps over 17,118 pins (`make clock-slew`) | no signal pin over 110 ps, worst 107.5 ps at the `a_ready` port (SS); clock 69.2 ps (`make clock-slew-b`) | signoff-9 |
-| Hold buffers (B) | under 10% of cell area | | 2.30% (every hold buffer, A's included) | signoff-9, `flow/eco_b_check.tcl` |
-| Disturbed instances (B) | at most 4% of A's instances | | 564 of 105,206 (0.54%) | signoff-9, `flow/eco_b_check.tcl` |
-| Row time | at most 1,040 cycles an 8,192-column row | 1,024 | 1,024 (same RTL) | signoff-9, run `+case=workload` |
-| Stream density of the workload | 14.5 to 15 bits a weight | 14.681 | 14.681 (same RTL) | signoff-9, run `+case=workload` |
-| Lanes | 6 to 8, one weight a lane a cycle | 8 | 8 | `runs/lanes.txt` (`make synth-count`), since signoff-9 synthesized 8 lanes only |
-| Cells | about 50,000 (estimate), ceiling 100,000 | 93,461 synthesized; 105,184 routed (without fill, decap and taps) | 105,330 routed (without fill, decap and taps) | signoff-9 |
-| Starting utilization | 56% | 56.5% of the 40,178 um2 core at placement, 58.8% routed | 58.9% routed | signoff-9 |
-| Outline | about 2:1, fixed at RTL freeze; die at most 42,040 um2 | die 288.32 x 145.8 um (42,037 um2), core 283.99 x 141.48 um | A's (frozen) | signoff-9 |
-| SLVT share | at most 28% of cells | 0.81% of 105,184 cells | 1.10% of 105,330 cells (B's final netlist, counted by threshold suffix) | signoff-9, `flow/cell_mix.tcl` (A) |
-| Port budgets | weight 400 ps, activation 450, result 500, ring 4,000 | met, worst setup slack +14.9 ps (result), hold +7.1 ps (scan shift) | met, worst setup slack +14.1 ps (result), hold +9.9 ps (scan shift) | signoff-9, `make port-slack`, `doc/integration.rst` |
-| Static IR drop | 2% per rail | worst rail 1.43% (VSS) at 93.5 mW; an estimate, since the macros have only the stated powers and typical views | worst rail 1.43% (VSS) at 93.5 mW, the same estimate | signoff-9 |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 (survivors in `runs/mutants.rst`) | 26 of 30, 19 of 20 (same RTL) | signoff-9 |
-| Coverage | 90% of lines and branches | 98.9% of lines, 98.2% of branches | 98.9%, 98.2% (same RTL) | signoff-9 |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup WNS +31.5 ps (func), +1,489 ps (shift), TNS 0 | +36.9 ps (func), +1,489 ps (shift), TNS 0 | signoff-12 |
+| Hold | 5 ps uncertainty (A), 10 ps (B), at SS and FF | worst +2.5 ps (FF, shift), +3.6 ps (SS) | +2.5 ps (FF, shift), +7.5 ps (SS) | signoff-12 |
+| Max transition | 160 ps signal (A), 110 ps (B), 80 ps clock | no signal pin over 160 ps, worst 142.0 ps (FF), 135.8 ps (SS); clock 53.7 ps at worst (`make clock-slew`) | no signal pin over 110 ps, worst 106.9 ps (SS); clock 53.7 ps (`make clock-slew-b`) | signoff-12 |
+| Hold buffers (B) | under 10% of cell area | | 2.17% (every hold buffer, A's included) | signoff-12, `flow/eco_b_check.tcl` |
+| Disturbed instances (B) | at most 4% of A's instances | | 482 of 103,535 (0.47%) | signoff-12, `flow/eco_b_check.tcl` |
+| Row time, workload | at most 1,040 cycles an 8,192-column row | 1,024 | 1,024 (same RTL) | signoff-12, run `+case=workload` |
+| Row time, mixed record densities | at most 1,040 cycles for any stream of 15 bits a weight or less on average | missed: 1,092 cycles for rows of four 145-beat and four 95-beat records (15.0 bits a weight), listed in `signoff/pending` | 1,092 (same RTL) | signoff-12, `make row-time` |
+| Stream density of the workload | 14.5 to 15 bits a weight | 14.681 | 14.681 (same RTL) | signoff-12, run `+case=workload` |
+| Lanes | 6 to 8, one weight a lane a cycle | 8 | 8 | `runs/lanes.txt` (`make synth-count`), since signoff-12 synthesized 8 lanes only |
+| Cells | about 50,000 (estimate), ceiling 100,000 | 92,419 synthesized; 103,513 placed (sign-off count) | 103,585 placed | signoff-12 |
+| Starting utilization | 56% | 56% of the 40,178 um2 core at placement, 58.7% routed | 58.7% routed | signoff-11 (placement), signoff-12 |
+| Outline | about 2:1, fixed at RTL freeze; die at most 42,040 um2 | die 288.32 x 145.8 um (42,037 um2), core 283.99 x 141.48 um | A's (frozen) | signoff-12 |
+| SLVT share | at most 28% of cells | 1.12% of 103,513 cells | 1.44% of 103,585 cells (B's final netlist, counted by threshold suffix) | signoff-12, `flow/cell_mix.tcl` (A) |
+| Port budgets | weight 400 ps, activation 450, result 500, ring 4,000 | met, worst setup slack +32.1 ps (activation), hold +5.1 ps (scan shift) | met, worst setup slack +32.3 ps (activation), hold +5.5 ps (scan shift) | signoff-12, `make port-slack`, `doc/integration.rst` |
+| Static IR drop | 2% per rail | worst rail 1.42% at 93.5 mW; an estimate, since the macros have only the stated powers and typical views | 1.42% at 93.6 mW, the same estimate | signoff-12 |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 (survivors in `runs/mutants.rst`) | 26 of 30, 19 of 20 (same RTL) | signoff-12 |
+| Coverage | 90% of lines and branches | 98.9% of lines, 98.2% of branches | 98.9%, 98.2% (same RTL) | signoff-12 |
 
 Open items:
 
-- `signoff/pending` holds only the compact variant's two rows (see Area recovery). Release 1.0 has none. B's slew misses of signoff-5 to signoff-8 came from nets that B's route drew afresh and that the slew session had judged on A's wires or on none: its incremental global route took the wires off every net on a changed cell, flavour swaps included, and re-laid drivers and new buffers were read without their new wires. Commit ca78b02 swaps before that route starts and judges each rerouted net on its new global route; in signoff-9 no net read over 105 ps on B's routed wires. The 80 ps bar on the global route rests on one run's ratio of routed to estimated slew (1.02 to 1.29, signoff-8); a layout whose rerouted nets run longer may need it lower, and the ratio is to be measured again on B's first route of the compact variant.
-- B's slew session now orders its lists by net name (`runs/eco-b-2.rst`). Two runs from release 1.0's start of B gave byte-equal databases, and B built from it to the end gave a final DEF and netlist byte-equal to release 1.0's, so B's sign-off of signoff-9 stands. Its stage stamp changed with the scripts, so the next `make signoff` of the base variant builds B again.
-- The worst clock pin of A reads 69.2 ps at the slow corner (signoff-6 to signoff-9), within the 80 ps limit. It is the input of `clkbuf_leaf_2` behind lane 5's clock gate: the tree builder hung 19 leaf buffers (31 fF, 19.3 fF of it wire) on one `BUFx12f`, and this input lies 15 um west of the driver while the other 18 lie east of it or within 0.2 um of its column (read from signoff-9's final database and parasitics at the slow corner). The tree was not changed for it.
+- `signoff/pending` lists the row time (`row_time`) and the compact variant's two rows (see Area recovery). A record of `B` header and exponent beats takes `max(128, B + 64)` cycles, since the lanes decode a block's high half during the next record's header and exponent section, and a light record's spare cycles do not carry over to a heavy one. The requirement holds for the stream's average, so a row that mixes 145- and 95-beat records at exactly 15.0 bits a weight misses it (1,092 cycles, `make row-time`), while every row whose records have at most 64 header and exponent beats each meets it (the workload reads 1,024). Meeting it needs the port to run ahead of the decode across records, which is not built.
+- The release has had no run of `signoff run --release` against its record, which release 1.0 had.
+- The setup session after A's ECO judges port paths with the slow and fast corners loaded, and the port budgets' reference register depends on the corners that a session loads (`doc/integration.rst`, design review F6). Its +30 ps target covers the 16 ps that this moved in signoff-11.
 
 ## Area recovery
 
@@ -86,7 +87,7 @@ The project needs the `signoff` command installed on the machine (`signoff help`
 
 | Command | Result |
 | --- | --- |
-| `make ci` | the test command, 13 to 18 minutes (run ci-1, 14 minutes with the compact variant): the model's tests, the FP unit check, `signoff run --only lock,design,bench,coverage,mutants`, the lane clock check and `make bench-lanes` at 6 and 7 lanes on 4 cores, beside the flow through `make global` of both variants, then `signoff run --early` and the floorplan check on each placed database, with the broken copy of release 1.0's |
+| `make ci` | the test command, 9 to 18 minutes (run ci-1, 14 minutes with the compact variant; 8 minutes 34 s on a clean clone of commit af99dfe, 18 of 18 steps): the model's tests, the FP unit check, `signoff run --only lock,design,bench,coverage,mutants`, the lane clock check and `make bench-lanes` at 6 and 7 lanes on 4 cores, beside the flow through `make global` of both variants, then `signoff run --early` and the floorplan check on each placed database, with the broken copy of release 1.0's |
 | `VARIANT=compact` | any target below on the compact variant, in `build/wde-compact/` and `build/wde_b-compact/`, signed off as `wde-compact` and `wde_b-compact` (`flow/variants/`) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `eco-setup`, `final`, `gds` | stepping A, one stage each, into `build/wde/` (`eco-setup`: flavour swaps on the routed layout's paths under +30 ps, `build/wde/reports/eco_setup_summary.txt`) |
 | `make global` | CI's placement in `build/wde/global_legal.odb`: global placement without timing, scan chains, legalization, the supply pins and the macro grid |
@@ -110,4 +111,4 @@ Each stage reruns only when the content of its inputs changes. Floorplan and pla
 
 The own checks cover what `signoff` does not measure: a scan shift through all sixteen chains of the final netlist (Icarus), a four-state simulation in which no handshake or scan output is unknown after the resets, the slew at every pin of the clock network at each corner and mode against 80 ps (both steppings), the SLVT share and utilization, the stepping A guard bands (hold endpoints within 5 ps of failure, signal nets over 110 ps, and B's bars: at most 1,000 nets over 95 ps, no fast hold endpoint under 10 ps with under 20 ps of setup, setup WNS at least +10 ps), stepping B's bounds (hold buffers under 10% of the cell area, at most 4% of A's instances disturbed, macros unmoved), and a bench run on the RTL that watches every lane's gated clock. The design is one flat level, so flat timing across a hierarchy and the `levels` check have nothing to judge. B's macros are held by `make eco-b-check` rather than by `[frozen]` placement, which would also count the resized drivers that legalization shifts.
 
-Known weaknesses: the lanes are not fenced, so up to 73% of the cells of rings 3, 5 and 7 lie behind them (their read data loads, with over 500 ps of setup slack at placement); of five floorplan variants none paid for a change (`runs/lanes-1.rst`). `lane_ready` is combinational on registered state and feeds the advance decision across the core; on signoff-4's signed-off layout its worst path has +23.9 ps and 33 endpoints have less, although that cone leads the worst paths after placement and global route (`runs/setup-endpoints.rst`). CI places without timing, so a fault that only timing-driven placement, repair or setup repair would show is found by `make place` and not by CI. Every detailed route of this block, an ECO's too, sweeps the whole die at least twice and peaks at 38 to 40 GB, so two routers can't run side by side on a 48 GB machine, and a router beside a sign-off run was stopped for memory once (route-3). `make signoff` runs both sign-offs beside the own checks: at `THREADS=5` the available memory fell to 4.7 GB and a memory guard around the run, set at 5 GB, stopped it, and at `THREADS=3` the lowest reading was 13.7 GB of 47.6 GB, a peak of about 33.9 GB (signoff-9, `runs/times.rst`). The step now prints its own lowest reading. A run of one variant does not share the machine with a router or sign-off of the other.
+Known weaknesses: the lanes are not fenced, so up to 73% of the cells of rings 3, 5 and 7 lie behind them (their read data loads, with over 500 ps of setup slack at placement); of five floorplan variants none paid for a change (`runs/lanes-1.rst`). `lane_ready` is combinational on registered state and feeds the advance decision across the core; on signoff-4's signed-off layout its worst path has +23.9 ps and 33 endpoints have less, although that cone leads the worst paths after placement and global route (`runs/setup-endpoints.rst`). A row behind which the stream stops yields its result exactly at the stated latency (123, 134 and 146 cycles at 8, 7 and 6 lanes, `+case=drain`), so those limits have no margin. CI places without timing, so a fault that only timing-driven placement, repair or setup repair would show is found by `make place` and not by CI. Every detailed route of this block, an ECO's too, sweeps the whole die at least twice and peaks at 38 to 40 GB, so two routers can't run side by side on a 48 GB machine, and a router beside a sign-off run was stopped for memory once (route-3). `make signoff` runs both sign-offs beside the own checks: at `THREADS=5` the available memory fell to 4.7 GB and a memory guard around the run, set at 5 GB, stopped it, and at `THREADS=3` the lowest reading was 13.7 GB of 47.6 GB in signoff-9 (`runs/times.rst`) and 10.7 GB in signoff-11, which the step prints itself. A run of one variant does not share the machine with a router or sign-off of the other.
