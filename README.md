@@ -4,9 +4,9 @@ Parnassus-WDE is the weight-decompression GEMV front end of an LLM decode accele
 
 ![routed layout](runs/layout.png)
 
-The final layout of stepping A in run signoff-11 (`make picture`), with the standard cells coloured by unit and the macros outlined and named, and without fill, decap and tap cells. Registers take their unit from their names and the other cells from the cells that share their nets, and multiply-reduce includes the MACs of all eight lanes.
+The final layout of stepping A in run signoff-12 (`make picture`), with the standard cells coloured by unit and the macros outlined and named, and without fill, decap and tap cells. Registers take their unit from their names and the other cells from the cells that share their nets, and multiply-reduce includes the MACs of all eight lanes.
 
-Status: release 1.0.1 is commit 5a0cf1c. It lays out the RTL of commit 3444437, which mends two faults at reset and a lane that waited for a word the port had not taken, in both steppings. Run signoff-12 (`runs/signoff-12.rst`) built it: synthesis to A's ECO stage in run signoff-11 (`runs/signoff-11.rst`) from an empty build folder, then A's setup session, A's final stage and stepping B, the hold and slew ECO on A's routed layout. Both steppings sign off under `--record` (SIGNOFF PASS, 28 checks for A and 29 for B; setup +31.5 ps and +36.9 ps, hold +2.5 ps each). Every own check passes and rejects its bad copy except `row_time`, a listed miss of the row time (below), so `make signoff` ends open. No release run against the record was made (`signoff run --release`), and the views and port slack of both steppings were written by `make views port-slack` in that build. Release 1.0 is commit ca78b02 (run signoff-9); B's unroute list `eco/eco_b_hold_unroute.txt` serves its layout only and runs at that commit. The RTL is frozen (see below). The area recovery of release 1.1 waits as the variant `compact` beside it (see Area recovery).
+Status: release 1.0.1 is commit 5a0cf1c. It lays out the RTL of commit 3444437, which mends two faults at reset and a lane that waited for a word the port had not taken, in both steppings. Run signoff-12 (`runs/signoff-12.rst`) built it: synthesis to A's ECO stage in run signoff-11 (`runs/signoff-11.rst`) from an empty build folder, then A's setup session, A's final stage and stepping B, the hold and slew ECO on A's routed layout. Both steppings sign off under `--record` (SIGNOFF PASS, 28 checks for A and 29 for B; setup +31.5 ps and +36.9 ps, hold +2.5 ps each). Every own check passes and rejects its bad copy except `row_time`, a listed miss of the row time (below), so `make signoff` ends open. No release run against the record was made (`signoff run --release`). The views and port slack of both steppings were written by `make views` and `make port-slack` in that build. Release 1.0 is commit ca78b02 (run signoff-9); B's unroute list `eco/eco_b_hold_unroute.txt` serves its layout only and runs at that commit. The RTL is frozen (see below). The area recovery of release 1.1 waits as the variant `compact` beside it (see Area recovery).
 
 ## Targets
 
